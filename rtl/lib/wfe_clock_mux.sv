@@ -1,0 +1,11 @@
+// Scan clock multiplexer placed next to a clock pin.
+module wfe_clock_mux (
+  input  logic functional_clk,
+  input  logic scan_clk,
+  input  logic scan_mode,
+  output logic clk_out
+);
+
+  assign clk_out = scan_mode ? scan_clk : functional_clk;
+
+endmodule

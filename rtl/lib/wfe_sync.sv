@@ -1,0 +1,21 @@
+// Two-flop synchronizer, one chain per bit.
+module wfe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage_first;
+  logic [WIDTH-1:0] stage_second;
+
+  // No reset, so the first stage feeds only the second
+  always_ff @(posedge clk) begin
+    stage_first <= d;
+    stage_second <= stage_first;
+  end
+
+  assign q = stage_second;
+
+endmodule
