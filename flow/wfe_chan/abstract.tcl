@@ -1,0 +1,18 @@
+source $::env(PROJECT_ROOT)/flow/lib/start.tcl
+
+set corner $::env(CORNER)
+set abstract_dir $build_dir/abstract
+
+read_libraries $corner
+open_stage 2_place
+read_constraints $abstract_dir/$top_module.sdc
+set_layout_rc
+estimate_parasitics -placement
+
+set tag [dict get $corner_tags $corner]
+write_timing_model -library_name ${top_module}_$tag $abstract_dir/${top_module}_$tag.lib
+
+# The outline, pins and blockages are the same at every corner.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $abstract_dir/$top_module.lef
+}

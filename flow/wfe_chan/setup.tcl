@@ -1,0 +1,37 @@
+set top_module wfe_chan
+set flow_dir $project_root/flow/wfe_chan
+set func_sdc $project_root/constraints/wfe_chan/func.sdc
+
+add_kit_macro fakeregfile_128x64
+add_kit_macro fakeram7_64x256
+
+# OUTLINE
+# Synthesis gives 1,813 um2 of standard cells at LANES = 32. Scan adds 13%,
+# placement repair 3%, and the clock tree with about five hold buffers on each
+# register-file write pin some 9% more, so the routed cells take about
+# 2,270 um2. With 2,680 um2 of macros and 64 um2 of taps, 54% utilization
+# asks for a core of 9,280 um2. 306 rows (82.62 um) by 2,070 sites
+# (111.78 um) give 9,235 um2. The outline is flatter than the first estimate
+# of 126 by 92 um because the SRAM stands beside the register files, not
+# above them.
+set core_rows 306
+set core_sites 2070
+set core_margin 1.08
+
+# ROUTING
+set max_signal_layer M6
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+# Chain 0 carries the channel-clock flops and chain 1 the core-clock flops.
+# A chain never ends on the first stage of a synchronizer.
+set scan_chains {
+    {ch_clk scan_in[0] scan_out[0]}
+    {core_clk scan_in[1] scan_out[1]}
+}
+set scan_enable_port scan_en
+set synchronizer_first_stage {*.stage_first*}
