@@ -24,9 +24,9 @@ range ``[256 * SLICE * p, 256 * SLICE * (p + 1))`` is the K-slice of partition
   holds columns ``32 * i + j``. It is written to partition ``i / SLICE`` at
   activation address ``i mod SLICE``.
 - The partial sum of row ``r`` in partition ``p`` is the exact signed sum of
-  ``SLICE * 32`` products. Its magnitude is below 2^25, so it fits INT32.
-- The row result is the sum of the eight partial sums. Its magnitude is below
-  2^28, so the merge keeps it exactly in 31 bits, and it is sign-extended to 32
+  ``SLICE * 32`` products. Its magnitude is at most 2^25, so it fits INT32.
+- The row result is the sum of the eight partial sums. Its magnitude is at
+  most 2^28, so the merge keeps it exactly in 31 bits, and it is sign-extended to 32
   bits on the result stream.
 - Result beat ``q`` carries rows ``8q`` to ``8q + 7``. Row ``r`` occupies bits
   ``32 * (r mod 8) + 31 : 32 * (r mod 8)``. Lanes of the last beat beyond
@@ -185,9 +185,14 @@ Reset alone       Outcome
   clock, except ``ch_rst_nN``: ``ch_clkN`` may stop at any time while
   ``ch_rst_nN`` is low, and the channel side completes its reset on the first
   two ``ch_clkN`` edges after the release.
-- The first cycle after a reset ends is a normal cycle. An AXI4-Lite access, a
-  response beat or a stream transfer presented then is handled as in any other
-  cycle.
+- A reset ends when the level's own synchronizer releases it, two edges of its
+  clock after the pin rises. The first cycle after that is a normal cycle. An
+  AXI4-Lite access, a response beat or a stream transfer presented then is
+  handled as in any other cycle.
+- A START written while the core is in reset is lost without setting
+  REJECTED, because EVENTS itself is held in reset.
+- A channel reset with no job running also starts a flush, so FLUSH is high
+  until channel N is up and its partition reports idle.
 - In ``shift`` mode (``scan_mode`` = 1) every register is clocked by
   ``scan_clk`` and every synchronized reset is held inactive.
 
@@ -248,7 +253,9 @@ rises after ``cmd_flush`` rises and the partition is empty: the command queue,
 accumulator and partial-sum port are clear, no request is outstanding on the
 channel, and both sides of the reorder memory and request FIFO are back at
 slot zero. It falls after ``cmd_flush`` falls and the channel side has left
-its flush. The top starts no job while any ``stat_idle`` is high. A core reset
+its flush. The top starts no job while any ``stat_idle`` is high. ``cmd_flush`` is high
+from a core reset, so the top and every partition start in the flush state
+whatever the order in which their reset synchronizers release. A core reset
 puts the core side in the flush state, and a channel reset holds ``stat_up``
 low until the channel side reports that it took the reset on its own clock.
 The command and partial-sum credits return to 4 at the end of a flush.

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it and who were given only the requirements and the plan. They worked
+concrete cases through it (area and pin counts against the floorplan, timing
+budgets across boundaries and corners, the clock and power plans, and the
+design's own hazards), recomputed its budgets and reported only the faults
+they could show with a failing case.
+
+Every fix below is now in the specification, under the section named in
+brackets. Bench runs are named by their ``+test=`` value. The status of each
+row changes as the tests that cover it land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 22 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Gate simulation starts the merge banks at all ones, so row 0's entry
+       reads a count of 7 and the first partial sum releases it, and after an
+       abort entries keep 1 to 7 arrivals of the dead job.
+     - high
+     - A release writes zero. After every core reset and abort the merge
+       writes zero to all 256 entries of both banks (256 cycles) and the
+       scheduler waits for it. (Merge)
+     - sign-off ``gatesim`` from all ones and random starts, ``abort``, the
+       merge model
+     - planned
+   * - DR-2
+     - PC0 at 80 ns has about 64 requests in its controller when
+       ``core_rst_n`` pulses, and a channel side reset with the core would let
+       their late beats set flags on slots that the next job reuses, leaving
+       the head a lap out of step.
+     - high
+     - The channel side is reset only by ``ch_rst_n``, which also resets the
+       controller. It counts outstanding requests, and in a flush it drops
+       landing beats until the count is zero before it clears. (Flush and
+       reset)
+     - ``reset_core``, ``abort``, the reorder model
+     - planned
+   * - DR-3
+     - One beat landing 16 places late stalls a head that passes one slot per
+       channel cycle, the head then lags 16 slots for as long as the channel
+       streams, and beats that land in order wait about 20 ns against the
+       10 ns limit.
+     - high
+     - The head passes a pair per cycle and crosses as a Gray count of pairs.
+       Tags go out in pairs, with a pad for an odd burst end. The latency
+       rule counts from the cycle in which the beat, all older beats and the
+       other beat of its pair have landed, with one core cycle per older
+       queued beat. (Reorder protocol, Latency)
+     - latency assertions in ``workload`` (spread 16), ``slices``, the
+       reorder model with an odd burst at a job's end
+     - planned
+   * - DR-4
+     - (2,900 + 2,680) / (120 x 86) = 54.1% before taps, about 2,900 hold
+       buffers at the register-file pins and 8 to 24% growth from scan to
+       routing, in an outline that can never grow after RTL freeze.
+     - high
+     - The partition is sized for its routed area, about 126 x 92 um in a
+       1,088 x 272 um die, and the first synthesis and placement replace the
+       estimates before the outline is frozen. (Size, Floorplan)
+     - floorplan rule check (utilization) on the placed partition, sign-off
+       ``placement``
+     - planned
+   * - DR-5
+     - A one-cycle done pulse at the core edge at 1,000 ns is high until
+       1,001 ns, ``cfg_clk`` samples it at 1,000 ns (old value) and 1,002 ns
+       (zero), so DONE is never set and polling software hangs.
+     - medium
+     - Every status bit, event and counter is a ``core_clk`` flop that the
+       register file only reads. A clear acts once, on the bits that the read
+       returned, and a set in the same cycle wins. (Scheduler and register
+       file)
+     - ``status``
+     - planned
+   * - DR-6
+     - ``ch_rst_n3`` mid-job, with partition 3's command queue full and no
+       scheduler credit left, either loses that credit for good if the queue
+       is reset, or runs the dead job's commands into the next job's rows if
+       it is kept.
+     - medium
+     - An abort is one flush of the whole loop (scheduler credits, command
+       queues, accumulators, partial-sum ports, merge queues and banks), and
+       it ends when every partition reports idle. (Flush and reset)
+     - ``reset_channel``
+     - planned
+   * - DR-7
+     - ``ch_rst_n3`` falls while ``ch_clk3`` is stopped, so no channel flop
+       takes its synchronous reset, while the core side resets and leaves
+       reset against a head of 57 and a stale FIFO read pointer.
+     - medium
+     - Neither side of a crossing leaves reset or flush until the other
+       reports, through a synchronizer, that it took its reset on its own
+       clock. ``ch_clk`` may stop while ``ch_rst_n`` is low. (Flush and reset)
+     - ``clock_stop``, the reorder model
+     - planned
+   * - DR-8
+     - A result beat carries eight rows and leaves after the eighth is
+       released, long after every channel beat of its first row was
+       delivered, so a row released on its seventh partial sum passes unless
+       the missing sum was non-zero.
+     - medium
+     - Workload data give every partition a non-zero partial sum with a
+       signature of its own in every row, so a missing or misplaced sum always
+       changes the value. (Verification)
+     - ``workload``, and a planted fault that releases on the seventh arrival
+       under sign-off ``faults``
+     - planned
+   * - DR-9
+     - With ``req_ready`` registered, request B shown in cycle 5, when the
+       controller drops ready, is taken as accepted on the cycle-4 copy, so
+       B's slot never lands and the head stops for good.
+     - medium
+     - ``req_ready`` and ``res_ready`` act in the cycle they are sampled,
+       which leaves 1,250 - 560 - 40 = 650 ps for ``req_ready``. (Timing
+       budgets)
+     - ``handshake``
+     - planned
+   * - DR-10
+     - With ``core_clk`` at the middle of the long leg's north edge (x about
+       650 um), PC0's clock pin is about 625 um away, and 280 to 500 ps of
+       trunk plus about 250 ps inside the partition leave no margin in 600 ps.
+     - medium
+     - ``core_clk`` and ``cfg_clk`` stand at x = 544 um, midway between PC0
+       and PC7, about 516 um from the farthest partition pin. The trunk runs
+       on M6 and M7 with the clock wire's RC, split 300 ps top and 300 ps
+       partition. (Floorplan, Timing budgets)
+     - own insertion and skew script on the routed hierarchy
+     - planned
+   * - DR-11
+     - With clock and reset pins on the north edge, ``ch_clk0`` would run
+       about 320 um to PC0's south edge through its mux, close to the 350 ps
+       limit, and the channel ports would not all be on the south edge as
+       required.
+     - medium
+     - ``ch_clkN``, ``ch_rst_nN`` and ``ch_clkN``'s scan mux stand in channel
+       N's south-edge pin group. (Floorplan)
+     - floorplan rule check (pin sides) in CI, own ``ch_clk`` insertion
+       script
+     - planned
+   * - DR-12
+     - A partition's own drop is about 0.2%, while the top grid at the
+       partitions' power density (about 3 W/mm2) reads 1.5 to 2.4% with spread
+       bump sources, so the plan's split gave the margin to the partition,
+       which does not need it.
+     - medium
+     - 0.5% for the partition and 2.5% for the top, with each bump given as
+       source points along the straps under its pad. (Layers and power)
+     - sign-off ``ir`` at both levels
+     - planned

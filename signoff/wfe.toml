@@ -1,0 +1,56 @@
+include = "signoff/wfe.limits.toml"
+design = "designs/wfe.json"
+patience = 4
+
+[files]
+synth = "build/wfe/synth.v"
+def = "build/wfe/final.def"
+gds = "build/wfe/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wfe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wfe/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/lib/model/fakeram7_256x34.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/lib/model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/lib/model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "wfe_chan"
+lef = "build/wfe_chan/abstract/wfe_chan.lef"
+gds = "build/wfe_chan/final.gds"
+lib = { slow = "build/wfe_chan/abstract/wfe_chan_SS.lib", typical = "build/wfe_chan/abstract/wfe_chan_TT.lib", fast = "build/wfe_chan/abstract/wfe_chan_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
