@@ -88,9 +88,10 @@ set_input_delay {*}$cfg_edge -min 0 [get_ports scan_in[17]]
 set_output_delay {*}$cfg_edge -max 800 [get_ports scan_out[17]]
 set_output_delay {*}$cfg_edge -min 0 [get_ports scan_out[17]]
 
-# scan_clk reaches only the clock muxes, which case analysis holds on the
-# functional clocks in this mode.
-set_input_delay {*}$core_edge 0 [get_ports scan_clk]
+# scan_clk reaches only the clock muxes, which scan_mode holds on the
+# functional clocks in this mode. Holding it low as well keeps the timer from
+# taking the muxes as clock gates between scan_clk and each functional clock.
+set_case_analysis 0 [get_ports scan_clk]
 
 # RESETS
 set_input_delay {*}$core_edge 0 [get_ports core_rst_n]

@@ -14,6 +14,10 @@ add_kit_macro fakeram7_64x256
 # (111.78 um) give 9,235 um2. The outline is flatter than the first estimate
 # of 126 by 92 um because the SRAM stands beside the register files, not
 # above them.
+# The floorplan rule check holds placed cells, taps and macros to the
+# planned 54% with two points for the clock tree and hold buffers still to come.
+set core_utilization 54
+set utilization_margin 2
 set core_rows 306
 set core_sites 2070
 set core_margin 1.08

@@ -1,0 +1,66 @@
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../tools/tools.mk)
+
+WFE_BUILD ?= $(PROJECT_ROOT)/build/wfe
+WFE_FLOW := $(PROJECT_ROOT)/flow/wfe
+WFE_SDC ?= $(PROJECT_ROOT)/constraints/wfe/func.sdc
+WFE_PARTITION_VIEWS := $(PROJECT_ROOT)/build/wfe_chan/abstract
+WFE_ENV = BUILD_DIR=$(WFE_BUILD) WFE_SDC=$(WFE_SDC)
+FLOW_LIBRARY ?= $(wildcard $(PROJECT_ROOT)/flow/lib/*.tcl)
+
+.PHONY: top-floorplan top-place top-image top-check-floorplan check-floorplan-case ci-top-place
+
+# FLOORPLAN
+# The outline, partitions, merge banks, pins, taps and power grid in one
+# session, from the partition's LEF and slow view and the top's netlist.
+$(WFE_BUILD)/1_floorplan.odb: $(WFE_BUILD)/synth.v $(WFE_SDC) $(FLOW_LIBRARY) \
+		$(WFE_PARTITION_VIEWS)/wfe_chan.lef $(WFE_PARTITION_VIEWS)/wfe_chan_SS.lib \
+		$(addprefix $(WFE_FLOW)/,setup.tcl floorplan.tcl partitions.tcl pins.tcl pdn.tcl)
+	$(call run_layout,wfe,$(WFE_FLOW)/floorplan.tcl,$(WFE_BUILD)/logs/1_floorplan.log,$(WFE_ENV))
+	grep -E '^(outline|bumps):' $(WFE_BUILD)/logs/1_floorplan.log
+
+top-floorplan: $(WFE_BUILD)/1_floorplan.odb
+
+# PLACEMENT
+$(WFE_BUILD)/2_place.odb: $(WFE_BUILD)/1_floorplan.odb $(FLOW_LIBRARY) $(WFE_FLOW)/setup.tcl $(WFE_FLOW)/place.tcl
+	$(call run_layout,wfe,$(WFE_FLOW)/place.tcl,$(WFE_BUILD)/logs/2_place.log,$(WFE_ENV))
+	cat $(WFE_BUILD)/reports/2_place/summary.txt
+	grep -A1 'Worstcase IR drop' $(WFE_BUILD)/logs/2_place.log
+
+$(WFE_BUILD)/2_place.def: $(WFE_BUILD)/2_place.odb
+
+top-place: $(WFE_BUILD)/2_place.odb
+
+# PICTURE
+# The router draws no pictures, so OpenROAD draws the placed DEF off screen.
+$(WFE_BUILD)/2_place.png: $(WFE_BUILD)/2_place.def $(WFE_FLOW)/image.tcl
+	cd $(PROJECT_ROOT) && BLOCK=wfe PROJECT_ROOT=$(PROJECT_ROOT) $(WFE_ENV) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -threads $(LAYOUT_THREADS) -exit $(WFE_FLOW)/image.tcl \
+		> $(WFE_BUILD)/logs/2_place_image.log 2>&1 || { tail -n 20 $(WFE_BUILD)/logs/2_place_image.log; exit 1; }
+
+top-image: $(WFE_BUILD)/2_place.png
+
+# FLOORPLAN RULES
+# The same check runs on the bad case under tests/cases/floorplan, where it
+# must fail with exactly the violations listed there.
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+KIT_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
+FLOORPLAN_CASE := $(PROJECT_ROOT)/tests/cases/floorplan
+
+top-check-floorplan: $(WFE_BUILD)/2_place.def
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level wfe --def $< \
+		--lef $(KIT_LEFS) $(KIT_LEF)/fakeram7_256x34.lef $(WFE_PARTITION_VIEWS)/wfe_chan.lef \
+		--settings $(PROJECT_ROOT)/flow/lib/settings.tcl $(WFE_FLOW)/setup.tcl \
+		--limits $(PROJECT_ROOT)/signoff/wfe.limits.toml
+
+check-floorplan-case:
+	mkdir -p $(WFE_BUILD)
+	python3 $(PROJECT_ROOT)/scripts/check_floorplan.py --level wfe_chan --def $(FLOORPLAN_CASE)/bad_partition.def \
+		--lef $(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef --settings $(FLOORPLAN_CASE)/settings.tcl \
+		--limits $(PROJECT_ROOT)/signoff/wfe_chan.limits.toml > $(WFE_BUILD)/check_floorplan_case.txt; \
+		test $$? -eq 1
+	grep -v -e '^note:' -e '^check_floorplan:' $(WFE_BUILD)/check_floorplan_case.txt | diff - $(FLOORPLAN_CASE)/expected.txt
+
+# CONTINUOUS INTEGRATION
+ci-top-place:
+	$(MAKE) --no-print-directory check-floorplan-case top-place top-check-floorplan LAYOUT_THREADS=4 SYNTH_THREADS=4

@@ -1,0 +1,89 @@
+set top_module wfe
+set flow_dir $project_root/flow/wfe
+set func_sdc $::env(WFE_SDC)
+
+add_kit_macro fakeram7_256x34
+
+# PARTITION VIEWS
+set partition_master wfe_chan
+set partition_views $project_root/build/wfe_chan/abstract
+lappend macro_lefs $partition_views/$partition_master.lef
+foreach corner [dict keys $corner_tags] {
+    dict lappend macro_libs $corner $partition_views/${partition_master}_[dict get $corner_tags $corner].lib
+}
+
+# OUTLINE
+# The die is derived from the partition's LEF: eight partitions in a row with
+# plain channels of 10 um and 5 um at each end, 4 um below them and a 40 um
+# strip above. Once the outline is frozen its width and height go here, and
+# a partition that no longer fits stops the floorplan.
+set partition_channel 10.0
+set partition_end_gap 5.0
+set partition_south_gap 4.0
+set strip_height 40.0
+set core_margin 1.08
+set die_size {}
+
+# Partitions keep 2 um of the rows clear at their sides and 1 um above and
+# below. With 2 um below, the row cutter dropped the three rows left in the
+# south band, where the channel clocks' scan muxes stand.
+set partition_halo_y 1.0
+
+# MERGE BANKS
+# The banks stand 30 um west of the notch, which leaves room for the merge
+# pipeline and the stream registers between them and the stream pins. A band
+# of 5 um beside their pins is kept for about five hold buffers an input.
+set merge_bank_master fakeram7_256x34
+set merge_bank_gap 30.0
+set merge_bank_pin_band 5.0
+
+# PINS
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_length 0.4
+set pin_pitch 0.384
+set clock_pin_gap 2.0
+set edge_margin 2.0
+
+# POWER
+# Bumps sit on a 40 um checkerboard, VDD and VSS alternating, so each rail
+# has one bump per 3,200 um2, about 14 mA at the partitions' 3 W/mm2 and
+# 0.7 V. M8 and M9 straps repeat every 8 um for each rail, so a 16 um pad
+# always covers two straps of its own rail. With M9 at 0.4 ohm a square the
+# mesh is about 2 ohm a square for each rail, and a bump fed over its pad
+# drops about 14 mA x 2 / 2 pi x ln(57 / 16), near 6 mV or 0.8%, before the
+# vias and M7.
+set bump_pitch 40.0
+set bump_pad 16.0
+set bump_points 3
+set mesh_pitch 8.0
+set mesh_width 1.6
+set strap_pitch 10.8
+set strap_width 0.544
+
+# M5 straps at the partition's own pitch carry the rails' current, which is
+# densest in the strip's repeaters. M6 straps, which cross the strip's buses,
+# stand twice as far apart.
+set rail_strap_pitch 5.4
+set bus_strap_pitch 10.8
+
+# Drop estimate after placement: each partition at 3 W/mm2 over its planned
+# 126 x 92 um, at the slow corner's supply.
+set partition_power 0.035
+set supply_voltage 0.63
+
+# ROUTING
+set max_signal_layer M7
+
+# PLACEMENT
+set place_density 0.55
+
+# SCAN
+# Chains 16 and 17 hold the top's own core-clock and cfg-clock flops. The
+# partitions' chains pass through the top on wires alone.
+set scan_chains {
+    {core_clk scan_in[16] scan_out[16]}
+    {cfg_clk scan_in[17] scan_out[17]}
+}
+set scan_enable_port scan_en
+set synchronizer_first_stage {*.stage_first*}
