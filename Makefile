@@ -1,0 +1,47 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+SHELL := /bin/bash
+
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/wfe_chan.mk
+include flow/wfe.mk
+include tb/tb.mk
+include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+CI_OUT := build/ci
+
+.PHONY: help test ci ci-function ci-flow ci-early ci-floorplan
+
+help:
+	@echo "make test        the checks that CI runs (about 20 minutes)"
+	@echo "make bench       every testbench run in the simulator"
+	@echo "make model       the Murphi models (outside CI)"
+	@echo "make chan-place  the partition through placement"
+	@echo "make top-place   the top through placement"
+
+test: ci
+
+ci: ci-function ci-flow ci-early ci-floorplan
+
+# FUNCTION
+ci-function:
+	$(SIGNOFF) run signoff/wfe_chan.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe_chan-function
+	$(SIGNOFF) run signoff/wfe.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe-function
+
+# FLOW
+ci-flow: ci-chan-place
+
+# EARLY SIGN-OFF
+ci-early: ci-chan-place wfe-synth
+	$(SIGNOFF) run signoff/wfe_chan.toml --early build/wfe_chan/2_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe_chan-early
+	$(SIGNOFF) run signoff/wfe.toml --early build/wfe/synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe-early
+
+# FLOORPLAN RULES
+ci-floorplan: ci-chan-place check-floorplan-case
+	python3 scripts/check_floorplan.py --level wfe_chan --def build/wfe_chan/2_place.def \
+		--lef $(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef \
+		--settings flow/lib/settings.tcl flow/wfe_chan/setup.tcl \
+		--limits signoff/wfe_chan.limits.toml
