@@ -94,7 +94,9 @@ cycle valid rises is honoured.
   request it took, with that request's tag, in any order. The block never has
   more than 128 requests outstanding on one channel.
 - A response whose tag has no request outstanding is dropped. So is every beat
-  that lands while the channel side is flushing or in reset.
+  that lands while the channel side is flushing or in reset. A response that
+  arrives in the cycle in which its request is taken counts as that request's
+  answer.
 - ``pcN_req_valid`` holds its address and tag until ``pcN_req_ready`` is
   sampled high, except that a reset of channel N withdraws it.
 - A partition pads a burst that ends on an odd slot when no further burst is
@@ -180,6 +182,7 @@ Reset alone       Outcome
                   CH_RESET bit N is set. READY stays low until channel N is up again.
 ================  ================================================================================
 
+- At power-up every reset, ``ch_rst_nN`` included, must be asserted together.
 - Every reset is asserted asynchronously and released synchronously inside the
   level that uses it. Each must be held low for at least four cycles of its own
   clock, except ``ch_rst_nN``: ``ch_clkN`` may stop at any time while
@@ -253,9 +256,43 @@ rises after ``cmd_flush`` rises and the partition is empty: the command queue,
 accumulator and partial-sum port are clear, no request is outstanding on the
 channel, and both sides of the reorder memory and request FIFO are back at
 slot zero. It falls after ``cmd_flush`` falls and the channel side has left
-its flush. The top starts no job while any ``stat_idle`` is high. ``cmd_flush`` is high
-from a core reset, so the top and every partition start in the flush state
-whatever the order in which their reset synchronizers release. A core reset
-puts the core side in the flush state, and a channel reset holds ``stat_up``
-low until the channel side reports that it took the reset on its own clock.
-The command and partial-sum credits return to 4 at the end of a flush.
+its flush. The command and partial-sum credits return to 4 at the end of a
+flush.
+
+Inside the partition the core side passes the flush to the channel side as a
+request level, and the channel side answers with a report level. The request
+rises only while the report is low. The flush completes only while the report
+and ``stat_up`` are both high, and the core side goes back to its run only
+once the report has fallen with ``stat_up`` high. The pointers that cross
+between the two clocks return to zero only inside this handshake, never by a
+reset.
+
+The top must keep these rules:
+
+- ``cmd_flush`` rises only while ``stat_idle`` is low, so a ``stat_idle``
+  left high by the previous flush is never taken as the end of a new one.
+- ``cmd_flush`` falls only after ``stat_idle`` has risen.
+- Commands are sent only while ``cmd_flush`` and ``stat_idle`` are both low
+  and ``stat_up`` is high. The core side takes commands only in its run state,
+  which it enters in the cycle ``stat_idle`` falls, and drops every other
+  command without a credit.
+- A fall of ``stat_up`` aborts the job. The top then runs a new handshake,
+  with a rise of ``cmd_flush`` of its own, before the next job. This holds
+  even when ``cmd_flush`` was already high at the fall.
+- No job starts while any ``stat_idle`` is high.
+
+A core reset puts the core side in the flush state and clears its command
+queue, burst, accumulator and partial-sum port. It keeps the pointers and the
+flush request. ``cmd_flush`` is high from a core reset, so the top and every
+partition start in the flush state whatever the order in which their reset
+synchronizers release.
+
+A channel reset clears the channel side's state, outstanding count, issued and
+valid flags and its report, and keeps the head and the FIFO read pointer.
+``stat_up`` falls within three core cycles of ``ch_rst_n`` falling, even with
+``ch_clk`` stopped. Once the channel's reset synchronizer releases, the channel
+side stays in reset for 8 more ``ch_clk`` cycles. This gives the core side
+time to see ``stat_up`` low and for its dropped flush request to reach the
+channel side before the channel side leaves reset. ``stat_up`` rises within
+three core cycles after that, and the request port stays quiet until the
+first flush.

@@ -46,6 +46,7 @@ module wfe_chan #(
 
   // RESETS
   logic core_reset_n;
+  logic channel_reset_sync_n;
   logic channel_reset_n;
 
   wfe_reset_sync u_core_reset (
@@ -59,8 +60,26 @@ module wfe_chan #(
     .clk       (ch_clk),
     .rst_n     (ch_rst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (channel_reset_n)
+    .rst_out_n (channel_reset_sync_n)
   );
+
+  // The channel side stays in reset for 8 more ch_clk cycles after the
+  // release, long enough for the core side to see stat_up low and for its
+  // dropped flush request to cross back. The AND may feed the stat_up
+  // synchronizer because it cannot glitch. The count clears on the first
+  // ch_clk edge of every reset, and the synchronized reset rises one edge
+  // later at the earliest.
+  logic [3:0] release_count;
+
+  always_ff @(posedge ch_clk) begin
+    if (!channel_reset_sync_n) begin
+      release_count <= '0;
+    end else if (!release_count[3]) begin
+      release_count <= release_count + 4'd1;
+    end
+  end
+
+  assign channel_reset_n = channel_reset_sync_n && release_count[3];
 
   // FLUSH HANDSHAKE
   logic core_running;

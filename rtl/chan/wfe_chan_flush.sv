@@ -50,9 +50,9 @@ module wfe_chan_flush (
     .q   (channel_flushed_sync)
   );
 
-  // The channel's synchronized reset asserts without a clock, so stat_up
-  // falls even while ch_clk is stopped. It rises only after two ch_clk edges
-  // have reset the channel side.
+  // The channel's reset asserts without a clock, so stat_up falls even while
+  // ch_clk is stopped. It rises only once the channel side has left its
+  // stretched reset.
   wfe_sync u_channel_up_sync (
     .clk (core_clk),
     .d   (channel_reset_n),
@@ -61,6 +61,7 @@ module wfe_chan_flush (
 
   assign flush_cause = cmd_flush_q || !channel_up_sync;
 
+  // A fall of stat_up restarts the flush from any state
   always_comb begin
     core_next = core_state;
     case (core_state)
@@ -70,12 +71,16 @@ module wfe_chan_flush (
         end
       end
       CORE_FLUSH: begin
-        if (channel_flushed_sync && channel_up_sync) begin
+        if (flush_request && channel_flushed_sync && channel_up_sync) begin
           core_next = CORE_SETTLE;
         end
       end
       CORE_SETTLE: begin
-        core_next = CORE_IDLE;
+        if (!channel_up_sync) begin
+          core_next = CORE_FLUSH;
+        end else begin
+          core_next = CORE_IDLE;
+        end
       end
       CORE_IDLE: begin
         if (!channel_up_sync) begin
@@ -103,15 +108,37 @@ module wfe_chan_flush (
     if (!core_reset_n) begin
       core_state <= CORE_FLUSH;
       core_running <= 1'b0;
-      flush_request <= 1'b1;
       stat_idle <= 1'b0;
-      stat_up <= 1'b0;
     end else begin
       core_state <= core_next;
       core_running <= (core_next == CORE_RUN);
-      flush_request <= (core_next == CORE_FLUSH) || (core_next == CORE_SETTLE) || (core_next == CORE_IDLE);
       stat_idle <= (core_next == CORE_IDLE && cmd_flush_q) || (core_next == CORE_RESUME && stat_idle);
-      stat_up <= channel_up_sync;
+    end
+  end
+
+  // Reports the channel side, so no core reset
+  always_ff @(posedge core_clk) begin
+    stat_up <= channel_up_sync;
+  end
+
+  // FLUSH REQUEST
+  // The request rises only once the last report has fallen, so a stale
+  // report is never taken for a fresh one. It is kept through a core reset
+  // and dropped while stat_up is low, so a channel side leaving its reset
+  // never sees a request raised before it went down.
+  logic request_raise;
+  logic request_drop;
+
+  assign request_raise = core_reset_n && (core_state == CORE_FLUSH) && !channel_flushed_sync;
+  assign request_drop = core_reset_n && (core_state == CORE_IDLE) && (core_next == CORE_RESUME);
+
+  always_ff @(posedge core_clk) begin
+    if (!channel_up_sync) begin
+      flush_request <= 1'b0;
+    end else if (request_raise) begin
+      flush_request <= 1'b1;
+    end else if (request_drop) begin
+      flush_request <= 1'b0;
     end
   end
 

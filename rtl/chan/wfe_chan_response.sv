@@ -101,7 +101,8 @@ module wfe_chan_response (
     end
   end
 
-  assign head_advance = pair_complete[head_pairs[5:0]];
+  // The head holds still outside a run
+  assign head_advance = channel_running && pair_complete[head_pairs[5:0]];
   assign head_next = head_pairs + 7'd1;
 
   // The flag is set at the same edge that loads the macro's write pins, and
