@@ -11,14 +11,14 @@ Data formats
 ------------
 
 The matrix has ``ROWS`` rows and ``K = 8 * 32 * SLICE`` INT8 columns. Column
-range ``[256 * SLICE * p, 256 * SLICE * (p + 1))`` is the K-slice of partition
+range ``[32 * SLICE * p, 32 * SLICE * (p + 1))`` is the K-slice of partition
 ``p``, which reads it from pseudo-channel ``p`` only.
 
 - A beat is 256 bits, 32 signed INT8 values. Byte ``j`` (bits ``8j+7:8j``) is
   element ``j`` of the beat.
 - Row ``r`` of partition ``p`` lies in beats ``WBASE + r * SLICE + b`` of
   pseudo-channel ``p``, for ``b`` from 0 to ``SLICE - 1``. Beat ``b`` holds
-  columns ``256 * SLICE * p + 32 * b + j``. Addresses are 28-bit beat addresses
+  columns ``32 * SLICE * p + 32 * b + j``. Addresses are 28-bit beat addresses
   (32-byte units) and wrap modulo 2^28.
 - Activation beat ``i`` of the load phase (``i`` from 0 to ``8 * SLICE - 1``)
   holds columns ``32 * i + j``. It is written to partition ``i / SLICE`` at
@@ -99,9 +99,10 @@ cycle valid rises is honoured.
   answer.
 - ``pcN_req_valid`` holds its address and tag until ``pcN_req_ready`` is
   sampled high, except that a reset of channel N withdraws it.
-- A partition pads a burst that ends on an odd slot when no further burst is
-  ready. The pad repeats the burst's last address, and its beat is discarded.
-  The controller answers it like any other request.
+- Slots are used in pairs. When a burst leaves a pair half filled and no
+  further burst is ready, the partition fills the pair with a pad request. The
+  pad repeats the burst's last address, and its beat is discarded. The
+  controller answers it like any other request.
 
 Registers
 ---------

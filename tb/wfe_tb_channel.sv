@@ -1,0 +1,306 @@
+`timescale 1ns / 1ps
+
+module wfe_tb_channel (
+  input  logic         clock,
+  input  logic         strobe,           // rises one skew before each clock edge
+  input  logic         reset_n,
+  input  logic         req_valid,
+  input  logic [27:0]  req_addr,
+  input  logic [6:0]   req_tag,
+  output logic         req_ready,
+  output logic         rsp_valid,
+  output logic [6:0]   rsp_tag,
+  output logic [255:0] rsp_data,
+  input  int           index,
+  input  var real      skew,
+  input  var real      cycle,
+  input  var real      latency,
+  input  int           spread,           // younger beats that may overtake one beat
+  input  logic         random_ready,
+  input  logic         hold_ready,
+  input  logic         stray_after_reset,
+  input  logic [31:0]  random_seed,
+  input  int           mode,
+  input  int           job_number,
+  input  logic [27:0]  job_wbase,
+  input  int           job_slice,
+  input  int           job_rows,
+  input  logic [31:0]  job_seed,
+  output int           active_job,
+  output int           rows_landed,      // leading rows with every beat landed
+  output int           beats_landed,     // pads excluded
+  output int           max_row,
+  output int           beats_requested,  // pads excluded
+  output int           requests,
+  output int           outstanding,
+  output int           ready_drops,
+  output real          first_landing,
+  output real          last_landing
+);
+
+  localparam int MODE_IDLE = 0;
+  localparam int MODE_JOB = 1;
+  localparam int ROW_LIMIT = 2048;
+  localparam int SCAN_LIMIT = 17;
+
+  typedef struct {
+    logic [27:0] address;
+    logic [6:0]  tag;
+    logic [31:0] seed;
+    real         due;
+    int          row;                    // -1 for a pad or a beat of no job
+    int          job;
+  } request_t;
+
+  request_t    pending[$];
+  logic        tag_busy [128];
+  int          row_beats [ROW_LIMIT];
+  int          current_job;
+  logic [31:0] random_state;
+  logic [27:0] last_address;
+  logic        taken;
+  logic        landing;
+  logic        valid_before;
+  logic        ready_before;
+  logic        held;
+  logic [27:0] held_address;
+  logic [6:0]  held_tag;
+  int          reset_edges;
+  int          release_edges;
+  logic        presented;
+  logic [27:0] taken_address;
+  logic [6:0]  taken_tag;
+  request_t    incoming;
+  request_t    answered;
+
+  initial begin
+    req_ready = 0;
+    rsp_valid = 0;
+    rsp_tag = 0;
+    rsp_data = 0;
+    rows_landed = 0;
+    beats_landed = 0;
+    max_row = -1;
+    beats_requested = 0;
+    requests = 0;
+    outstanding = 0;
+    ready_drops = 0;
+    first_landing = 0.0;
+    last_landing = 0.0;
+    current_job = 0;
+    active_job = 0;
+    random_state = 0;
+    held = 0;
+    reset_edges = 0;
+    release_edges = 3;
+    presented = 0;
+    valid_before = 0;
+    ready_before = 0;
+    foreach (tag_busy[tag]) tag_busy[tag] = 0;
+  end
+
+  // WEIGHT DATA
+
+  function automatic logic [31:0] mix(input logic [31:0] value);
+    logic [31:0] x;
+    x = value;
+    x = x ^ (x >> 16);
+    x = x * 32'h7feb352d;
+    x = x ^ (x >> 15);
+    x = x * 32'h846ca68b;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [255:0] weight_beat(input logic [31:0] seed, input logic [3:0] channel, input logic [27:0] address);
+    logic [31:0] base;
+    logic [255:0] beat;
+    base = mix(seed ^ {channel, address});
+    for (int word = 0; word < 8; word++) begin
+      beat[32*word +: 32] = mix(base + word * 32'h9e3779b9);
+    end
+    return beat;
+  endfunction
+
+  function automatic int next_random();
+    if (random_state == 0) begin
+      random_state = mix(random_seed ^ (32'h51ed270b * (index + 1))) | 32'h1;
+    end
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return int'(random_state >> 1);
+  endfunction
+
+  task automatic fail(input string reason);
+    $display("BENCH FAIL %0.3f ns: channel %0d: %s", $realtime, index, reason);
+    $finish;
+  endtask
+
+  // JOB BOOKKEEPING
+
+  task automatic start_job();
+    current_job = job_number;
+    active_job = job_number;
+    for (int row = 0; row < ROW_LIMIT; row++) row_beats[row] = 0;
+    rows_landed = 0;
+    beats_landed = 0;
+    max_row = -1;
+    beats_requested = 0;
+    requests = 0;
+    first_landing = 0.0;
+    last_landing = 0.0;
+  endtask
+
+  task automatic forget();
+    pending.delete();
+    foreach (tag_busy[tag]) tag_busy[tag] = 0;
+    outstanding = 0;
+    rsp_valid = 0;
+    presented = 0;
+    req_ready = 0;
+    held = 0;
+  endtask
+
+  // Requests of a job must follow the rows in order. A pad repeats the last
+  // address of a row and may only complete a pair of slots.
+  task automatic accept(input logic [27:0] address, input logic [6:0] tag);
+    logic [27:0] expected;
+    int          row;
+    if (tag_busy[tag]) fail($sformatf("request tag %0d reused while outstanding", tag));
+    if (pending.size() >= 128) fail("more than 128 requests outstanding");
+    row = -1;
+    if (mode == MODE_IDLE) begin
+      fail($sformatf("request for %h with no job running", address));
+    end else if (mode == MODE_JOB) begin
+      expected = job_wbase + 28'(beats_requested);
+      if (beats_requested < job_rows * job_slice && address == expected) begin
+        row = beats_requested / job_slice;
+        if (row > max_row) max_row = row;
+        beats_requested++;
+      end else if (requests % 2 == 1 && beats_requested > 0 && beats_requested % job_slice == 0 && address == last_address) begin
+        row = -1;
+      end else begin
+        fail($sformatf("request for %h, expected %h (request %0d of the job)", address, expected, requests));
+      end
+      requests++;
+      last_address = address;
+    end
+    incoming.address = address;
+    incoming.tag = tag;
+    incoming.seed = job_seed;
+    incoming.row = row;
+    incoming.job = current_job;
+    incoming.due = $realtime - skew + latency;
+    if (spread > 0 && next_random() % 4 == 0) begin
+      incoming.due += cycle * (1 + next_random() % spread);
+    end
+    pending.push_back(incoming);
+    tag_busy[tag] = 1;
+    outstanding = pending.size();
+  endtask
+
+  task automatic land(input request_t beat);
+    if (beat.job != current_job || mode != MODE_JOB) return;
+    if (first_landing == 0.0) first_landing = $realtime;
+    last_landing = $realtime;
+    if (beat.row < 0) return;
+    beats_landed++;
+    if (beat.row < ROW_LIMIT) row_beats[beat.row]++;
+    while (rows_landed < ROW_LIMIT && rows_landed < job_rows && row_beats[rows_landed] == job_slice) begin
+      rows_landed++;
+    end
+  endtask
+
+  // Answer the earliest due beat. A beat due later by up to spread cycles
+  // lets younger beats overtake it, and requests arrive at most one a cycle,
+  // so only the first entries can be the earliest.
+  task automatic answer();
+    int   choice;
+    real  limit;
+    limit = $realtime - skew + cycle;
+    choice = -1;
+    for (int entry = 0; entry < pending.size() && entry < SCAN_LIMIT; entry++) begin
+      if (pending[entry].due <= limit && (choice < 0 || pending[entry].due < pending[choice].due)) begin
+        choice = entry;
+      end
+    end
+    if (choice < 0) begin
+      rsp_valid = 0;
+      presented = 0;
+      return;
+    end
+    answered = pending[choice];
+    pending.delete(choice);
+    tag_busy[answered.tag] = 0;
+    outstanding = pending.size();
+    rsp_valid = 1;
+    presented = 1;
+    rsp_tag = answered.tag;
+    rsp_data = weight_beat(answered.seed, 4'(index), answered.address);
+  endtask
+
+  // CYCLE
+
+  always begin
+    @(posedge strobe or negedge reset_n or posedge reset_n);
+    if (job_number != current_job && mode == MODE_JOB) start_job();
+
+    if (!reset_n) begin
+      if (strobe) begin
+        if (reset_edges > 0 && req_valid) fail("request presented during the channel reset");
+        reset_edges++;
+      end
+      forget();
+    end else if (!strobe) begin
+      reset_edges = 0;
+      release_edges = 0;
+      req_ready = hold_ready ? 1'b0 : random_ready ? next_random() % 4 != 0 : 1'b1;
+    end else begin
+      taken = req_valid && req_ready;
+      taken_address = req_addr;
+      taken_tag = req_tag;
+      landing = rsp_valid && presented;
+      if (held && !(req_valid && req_addr == held_address && req_tag == held_tag)) begin
+        fail($sformatf("request %h tag %0d withdrawn before it was taken", held_address, held_tag));
+      end
+      held = req_valid && !req_ready;
+      held_address = req_addr;
+      held_tag = req_tag;
+      valid_before = req_valid;
+      ready_before = req_ready;
+
+      @(posedge clock);
+      #(skew);
+      if (!reset_n) begin
+        forget();
+      end else begin
+        if (taken) accept(taken_address, taken_tag);
+        if (landing) land(answered);
+        answer();
+
+        // The channel side leaves its reset two edges after the release, so
+        // this beat lands in its first normal cycle. No request is
+        // outstanding, and the beat must be dropped.
+        if (release_edges < 3) release_edges++;
+        if (release_edges == 2 && stray_after_reset && !rsp_valid) begin
+          rsp_valid = 1;
+          rsp_tag = 0;
+          rsp_data = {8{32'hdead_beef}};
+          presented = 0;
+        end
+        if (hold_ready) begin
+          req_ready = 0;
+        end else if (!random_ready) begin
+          req_ready = 1;
+        end else if (req_valid && !valid_before && ready_before && next_random() % 4 != 0) begin
+          req_ready = 0;
+          ready_drops++;
+        end else begin
+          req_ready = next_random() % 4 != 0;
+        end
+      end
+    end
+  end
+
+endmodule
