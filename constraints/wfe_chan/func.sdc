@@ -115,10 +115,12 @@ set flushed_first [get_cells -hierarchical u_flush.u_flushed_sync.stage_first*]
 set_max_delay 800 -ignore_clock_latency -from $flushed_source -to $flushed_first ;# single-bit synchronizer
 set_false_path -hold -from $flushed_source -to $flushed_first ;# single-bit synchronizer
 
-# Channel up, from the channel reset synchronizer to the core side
+# Channel up, from the channel reset synchronizer and its release stretch to
+# the core side
+set channel_up_source [concat $channel_reset_sync [get_cells release_count*]]
 set channel_up_first [get_cells -hierarchical u_flush.u_channel_up_sync.stage_first*]
-set_max_delay 800 -ignore_clock_latency -from $channel_reset_sync -to $channel_up_first ;# single-bit synchronizer
-set_false_path -hold -from $channel_reset_sync -to $channel_up_first ;# single-bit synchronizer
+set_max_delay 800 -ignore_clock_latency -from $channel_up_source -to $channel_up_first ;# single-bit synchronizer
+set_false_path -hold -from $channel_up_source -to $channel_up_first ;# single-bit synchronizer
 
 # Request FIFO entries are written on core_clk and read on ch_clk only after
 # the write pointer that shows them has passed two ch_clk flops, at least
