@@ -59,7 +59,8 @@
  "model": "model/reference.py",
  "macros": [
   "fakeregfile_128x64",
-  "fakeram7_64x256"
+  "fakeram7_64x256",
+  "fakeram7_256x34"
  ],
  "platform": "asap7",
  "flow": {

@@ -59,3 +59,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# The partition is tested where it stands, so the bench also needs the top's
+# merge banks.
+[[macro]]
+name = "fakeram7_256x34"
+model = ["rtl/lib/model/fakeram7_256x34.sv"]
