@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/wfe_chan.mk
+include tools/equiv.mk
 include flow/wfe.mk
 include tb/tb.mk
 include model/model.mk
@@ -13,7 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT := build/ci
 
-.PHONY: help test ci ci-function ci-flow ci-early ci-floorplan
+.PHONY: help test ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 help:
 	@echo "make test        the checks that CI runs (about 20 minutes)"
@@ -24,7 +25,7 @@ help:
 
 test: ci
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 # FUNCTION
 ci-function:
@@ -33,6 +34,9 @@ ci-function:
 
 # FLOW
 ci-flow: ci-chan-place
+
+# EQUIVALENCE
+ci-equiv: ci-chan-equiv
 
 # EARLY SIGN-OFF
 ci-early: ci-chan-place wfe-synth

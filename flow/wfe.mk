@@ -64,3 +64,13 @@ check-floorplan-case:
 # CONTINUOUS INTEGRATION
 ci-top-place:
 	$(MAKE) --no-print-directory check-floorplan-case top-place top-check-floorplan LAYOUT_THREADS=4 SYNTH_THREADS=4
+
+# README PICTURE
+# A small copy of the latest top layout for the README, committed in runs/.
+README_PICTURE_DEF ?= $(WFE_BUILD)/2_place.def
+
+readme-picture: $(README_PICTURE_DEF) $(WFE_FLOW)/image.tcl
+	cd $(PROJECT_ROOT) && BLOCK=wfe PROJECT_ROOT=$(PROJECT_ROOT) $(WFE_ENV) QT_QPA_PLATFORM=offscreen \
+		IMAGE_DEF=$(README_PICTURE_DEF) IMAGE_FILE=$(PROJECT_ROOT)/runs/wfe_layout.png IMAGE_WIDTH=1200 \
+		openroad -no_init -no_splash -threads 2 -exit $(WFE_FLOW)/image.tcl \
+		> $(WFE_BUILD)/logs/readme_picture.log 2>&1 || { tail -n 20 $(WFE_BUILD)/logs/readme_picture.log; exit 1; }

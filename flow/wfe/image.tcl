@@ -4,8 +4,12 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $build_dir/2_place.def
+
+set image_def [expr {[info exists ::env(IMAGE_DEF)] ? $::env(IMAGE_DEF) : "$build_dir/2_place.def"}]
+set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build_dir/2_place.png"}]
+set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 5000}]
+read_def $image_def
 
 # The supply nets hide the cells, and the picture shows cells and pins only.
-save_image -width 5000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $build_dir/2_place.png
+save_image -width $image_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $image_file
