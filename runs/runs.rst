@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run below was made from the commit named in its row, at the slow
+corner (SS, 0.63 V, 100 C) with the locked uncertainties and 5% OCV unless
+the row says otherwise. Slack figures before the clock tree use ideal clocks.
+Figures that involve the SRAM macros rest on their typical-only views and are
+estimates. A record follows for each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 16 12 10 10 10 8 8 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Util.
+     - Area and notes
+   * - R1
+     - wfe_chan
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,119 cells at LANES = 32, 11,288 at 16 (b4d1a8e)
+   * - R2
+     - wfe_chan
+     - placement
+     - core +24.4, ch +399.3
+     - 0
+     - -3.0
+     - n/a
+     - n/a
+     - 52.6%
+     - 113.94 x 84.78 um die (2cdcffa)
+   * - R3
+     - wfe
+     - placement
+     - core +165.7, cfg +638.3, ch +294.5
+     - 0
+     - -1.4
+     - n/a
+     - n/a
+     - n/a
+     - gated-clock group -404 from scan_clk, fixed in R5 (2a61fc1)
+   * - R4
+     - both
+     - RTL testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11 runs pass, weight_gbps 201.1 (ef45dc1)
+   * - R5
+     - both
+     - placement
+     - chan core +30.1, top core +99.8, cfg +609.2
+     - 0
+     - chan -3.0, top -1.8
+     - n/a
+     - n/a
+     - 52.4%
+     - 13,060 partition cells, 12,580 top cells; IR estimate 1.40% (97755fc)
+   * - M1
+     - model
+     - Murphi
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - reorder 38,796,416 states in 105 s, merge 28,278 states (68938f7)
