@@ -54,3 +54,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# A row released on its seventh partial sum must fail the testbench, since
+# every partition's sum in every row is non-zero and differs between rows.
+[[fault]]
+patch = "tests/cases/faults/release_early.patch"
+fails = "bench"
