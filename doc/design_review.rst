@@ -9,12 +9,14 @@ design's own hazards), recomputed its budgets and reported only the faults
 they could show with a failing case.
 
 Every fix below is now in the specification, under the section named in
-brackets. Bench runs are named by their ``+test=`` value. The status of each
-row changes as the tests that cover it land.
+brackets, with the figures as built. Bench runs are named by their ``+test=``
+value and runs by their ID in the run table. A row passes when everything that
+covers it has run and passed. Otherwise it stays open, and the status says
+what is missing.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 7 27 22 8
+   :widths: 6 26 7 27 18 16
 
    * - ID
      - Failing case
@@ -32,7 +34,8 @@ row changes as the tests that cover it land.
        scheduler waits for it. (Merge)
      - sign-off ``gatesim`` from all ones and random starts, ``abort``, the
        merge model
-     - planned
+     - open: ``abort`` (R4) and the merge model (M1) pass, gate simulation
+       not run yet
    * - DR-2
      - PC0 at 80 ns has about 64 requests in its controller when
        ``core_rst_n`` pulses, and a channel side reset with the core would let
@@ -44,7 +47,7 @@ row changes as the tests that cover it land.
        landing beats until the count is zero before it clears. (Flush and
        reset)
      - ``reset_core``, ``abort``, the reorder model
-     - planned
+     - passes (R4, M1)
    * - DR-3
      - One beat landing 16 places late stalls a head that passes one slot per
        channel cycle, the head then lags 16 slots for as long as the channel
@@ -53,23 +56,28 @@ row changes as the tests that cover it land.
      - high
      - The head passes a pair per cycle and crosses as a Gray count of pairs.
        Tags go out in pairs, with a pad for an odd burst end. The latency
-       rule counts from the cycle in which the beat, all older beats and the
-       other beat of its pair have landed, with one core cycle per older
-       queued beat. (Reorder protocol, Latency)
-     - latency assertions in ``workload`` (spread 16), ``slices``, the
-       reorder model with an odd burst at a job's end
-     - planned
+       rule counts from ready(k), the cycle in which the beat, its pair's
+       other beat and all older beats have landed. Queued beats follow one
+       core cycle apart, or two after a pair closed by a pad. The RTL asserts
+       each clock's half of the rule, and the bench measures it end to end.
+       (Reorder protocol, Latency)
+     - latency assertions in ``workload`` (spread 16) and ``slices``, the
+       reorder model with pads at odd burst ends, the bench's end-to-end
+       measurement
+     - open: the assertions (R4) and the model (M1) pass, the bench does not
+       yet time landing to use
    * - DR-4
      - (2,900 + 2,680) / (120 x 86) = 54.1% before taps, about 2,900 hold
        buffers at the register-file pins and 8 to 24% growth from scan to
        routing, in an outline that can never grow after RTL freeze.
      - high
-     - The partition is sized for its routed area, about 126 x 92 um in a
-       1,088 x 272 um die, and the first synthesis and placement replace the
-       estimates before the outline is frozen. (Size, Floorplan)
-     - floorplan rule check (utilization) on the placed partition, sign-off
-       ``placement``
-     - planned
+     - The partition is sized for its routed area from the first synthesis
+       (R1), at 113.94 x 84.78 um in a 992.088 x 258.12 um die.
+       (Floorplan)
+     - floorplan rule check (utilization) on the placed partition in CI,
+       placement of both levels, sign-off ``placement``
+     - open: the rule check (CI) and placement (R5, 52.4%) pass, sign-off
+       ``placement`` and the routed area are still to come
    * - DR-5
      - A one-cycle done pulse at the core edge at 1,000 ns is high until
        1,001 ns, ``cfg_clk`` samples it at 1,000 ns (old value) and 1,002 ns
@@ -80,7 +88,7 @@ row changes as the tests that cover it land.
        returned, and a set in the same cycle wins. (Scheduler and register
        file)
      - ``status``
-     - planned
+     - passes (R4)
    * - DR-6
      - ``ch_rst_n3`` mid-job, with partition 3's command queue full and no
        scheduler credit left, either loses that credit for good if the queue
@@ -91,7 +99,7 @@ row changes as the tests that cover it land.
        queues, accumulators, partial-sum ports, merge queues and banks), and
        it ends when every partition reports idle. (Flush and reset)
      - ``reset_channel``
-     - planned
+     - passes (R4)
    * - DR-7
      - ``ch_rst_n3`` falls while ``ch_clk3`` is stopped, so no channel flop
        takes its synchronous reset, while the core side resets and leaves
@@ -99,9 +107,11 @@ row changes as the tests that cover it land.
      - medium
      - Neither side of a crossing leaves reset or flush until the other
        reports, through a synchronizer, that it took its reset on its own
-       clock. ``ch_clk`` may stop while ``ch_rst_n`` is low. (Flush and reset)
+       clock. ``ch_clk`` may stop while ``ch_rst_n`` is low, and the channel
+       side stays in reset for eight channel cycles after its synchronizer
+       releases. (Flush and reset)
      - ``clock_stop``, the reorder model
-     - planned
+     - passes (R4, M1)
    * - DR-8
      - A result beat carries eight rows and leaves after the eighth is
        released, long after every channel beat of its first row was
@@ -113,7 +123,8 @@ row changes as the tests that cover it land.
        changes the value. (Verification)
      - ``workload``, and a planted fault that releases on the seventh arrival
        under sign-off ``faults``
-     - planned
+     - open: ``workload`` passes (R4), the planted fault is not configured
+       yet
    * - DR-9
      - With ``req_ready`` registered, request B shown in cycle 5, when the
        controller drops ready, is taken as accepted on the cycle-4 copy, so
@@ -123,18 +134,19 @@ row changes as the tests that cover it land.
        which leaves 1,250 - 560 - 40 = 650 ps for ``req_ready``. (Timing
        budgets)
      - ``handshake``
-     - planned
+     - passes (R4)
    * - DR-10
      - With ``core_clk`` at the middle of the long leg's north edge (x about
        650 um), PC0's clock pin is about 625 um away, and 280 to 500 ps of
        trunk plus about 250 ps inside the partition leave no margin in 600 ps.
      - medium
-     - ``core_clk`` and ``cfg_clk`` stand at x = 544 um, midway between PC0
-       and PC7, about 516 um from the farthest partition pin. The trunk runs
-       on M6 and M7 with the clock wire's RC, split 300 ps top and 300 ps
-       partition. (Floorplan, Timing budgets)
+     - ``core_clk`` and ``cfg_clk`` stand midway between the core clock pins
+       of PC0 and PC7 (x 488 and 490 um as built), about 475 um from the
+       farthest partition pin. The trunk runs on M6 and M7 with the clock
+       wire's RC, split 300 ps top and 300 ps partition. (Floorplan, Timing
+       budgets)
      - own insertion and skew script on the routed hierarchy
-     - planned
+     - open: the script is not written and no routed hierarchy exists yet
    * - DR-11
      - With clock and reset pins on the north edge, ``ch_clk0`` would run
        about 320 um to PC0's south edge through its mux, close to the 350 ps
@@ -143,9 +155,10 @@ row changes as the tests that cover it land.
      - medium
      - ``ch_clkN``, ``ch_rst_nN`` and ``ch_clkN``'s scan mux stand in channel
        N's south-edge pin group. (Floorplan)
-     - floorplan rule check (pin sides) in CI, own ``ch_clk`` insertion
-       script
-     - planned
+     - floorplan rule check (pin sides) on the placed top, own ``ch_clk``
+       insertion script
+     - open: the pin-side check runs in CI on the partition only, and the
+       ``ch_clk`` script is not written
    * - DR-12
      - A partition's own drop is about 0.2%, while the top grid at the
        partitions' power density (about 3 W/mm2) reads 1.5 to 2.4% with spread
@@ -155,4 +168,5 @@ row changes as the tests that cover it land.
      - 0.5% for the partition and 2.5% for the top, with each bump given as
        source points along the straps under its pad. (Layers and power)
      - sign-off ``ir`` at both levels
-     - planned
+     - open: sign-off ``ir`` not run. The top reads 1.40% after placement
+       (R5, estimate).

@@ -187,12 +187,13 @@ Reset alone       Outcome
 - Every reset is asserted asynchronously and released synchronously inside the
   level that uses it. Each must be held low for at least four cycles of its own
   clock, except ``ch_rst_nN``: ``ch_clkN`` may stop at any time while
-  ``ch_rst_nN`` is low, and the channel side completes its reset on the first
-  two ``ch_clkN`` edges after the release.
+  ``ch_rst_nN`` is low, and the channel side takes its reset on the
+  ``ch_clkN`` edges after the release.
 - A reset ends when the level's own synchronizer releases it, two edges of its
-  clock after the pin rises. The first cycle after that is a normal cycle. An
-  AXI4-Lite access, a response beat or a stream transfer presented then is
-  handled as in any other cycle.
+  clock after the pin rises. A channel reset ends 8 ``ch_clkN`` cycles later,
+  on the tenth edge after the pin rises (see Partition ports). The first cycle
+  after that is a normal cycle. An AXI4-Lite access, a response beat or a
+  stream transfer presented then is handled as in any other cycle.
 - A START written while the core is in reset is lost without setting
   REJECTED, because EVENTS itself is held in reset.
 - A channel reset with no job running also starts a flush, so FLUSH is high

@@ -10,7 +10,9 @@ row-aligned bursts to all eight, adds their partial sums and packs finished
 rows into result beats. We build it in ASAP7 at a 1.0 GHz core clock.
 
 What is seen at the ports and registers, including the outcome of every reset,
-is given in the interface specification and is not repeated here.
+is given in the interface specification and is not repeated here. Runs are
+named by their ID in the run table (R1 to R5 for the flow and the bench, M1
+for the protocol models).
 
 Levels
 ------
@@ -22,23 +24,27 @@ Levels
    * - Level
      - Module
      - Instances
-     - Own cells (estimate)
+     - Synthesized cells
      - Macros
    * - Partition (hardened)
      - ``wfe_chan``
      - ``u_chan0`` to ``u_chan7``
-     - 24,000
+     - 13,060 (R5)
      - 4 x fakeregfile_128x64 (reorder memory), 1 x fakeram7_64x256
        (activation memory)
    * - Top
      - ``wfe``
      - one
-     - 14,000
+     - 12,580 (R5)
      - 2 x fakeram7_256x34 (merge banks)
 
-The block holds about 206,000 cells (8 x 24,000 + 14,000) and 42 macros
-(8 x 5 + 2). The partition is placed eight times with no parameter override.
-Its sizing parameter is ``LANES`` (see Dot product).
+The block holds 42 macros (8 x 5 + 2) and about 117,000 synthesized cells
+(8 x 13,060 + 12,580). We first planned it at 206,000 cells
+(8 x 24,000 + 14,000). The partition holds only what its function needs, and
+even at the top of the accepted ``LANES`` range it comes to little more than
+half of the 24,000 first estimated (see Dot product). We corrected the planned
+size to the measured one and add no logic to reach a size. The partition is
+placed eight times with no parameter override.
 
 Clocks and modes
 ----------------
@@ -86,6 +92,10 @@ Clocks and modes
   the largest of the others.
 - In ``func`` mode ``scan_mode`` and ``scan_en`` are 0. In ``shift`` mode
   ``scan_mode`` is 1 and every register runs on ``scan_clk``.
+- In ``func`` mode ``scan_clk`` is also held at 0 by case analysis. Without
+  it the timer took each scan clock mux as a clock gate between ``scan_clk``
+  and the functional clock, and placement repair spent its effort on that
+  false group (R3).
 - Setup is timed at SS, 0.63 V, 100 C, and hold at SS and FF, with 5% OCV on
   cells and nets. The three macros have only a typical timing view, so they
   get a 10% derate and every figure through them is an estimate.
@@ -131,22 +141,23 @@ Partition units
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 10 50 24
+   :widths: 16 10 44 30
 
    * - Unit
      - Clock
      - Contents
-     - Stages (planned)
+     - Stages
    * - Response capture
      - ``ch_clk``
-     - port registers, reorder write port, 128 valid flags, 128 outstanding
+     - port registers, reorder write port, 128 valid flags, 128 issued
        flags, outstanding count, pair head pointer, head Gray register
-     - 3: port register, memory write, head update
+     - 3: port register, write pins and valid flag, head update (the macro
+       writes on the same edge)
    * - Reorder read
      - ``core_clk``
      - head synchronizer, Gray decode, read pointer, per-slot pad and row-end
-       flags, read port, output register
-     - 2 synchronizer stages, read, output register
+       flags, read port, operand register
+     - 2 synchronizer stages, read decision, macro read, operand register
    * - Request generator
      - ``core_clk``
      - command queue (4 entries), address counter, tag allocator in pairs with
@@ -167,14 +178,15 @@ Partition units
    * - Dot product
      - ``core_clk``
      - ``LANES`` INT8 multipliers, adder tree, INT32 accumulator
-     - about 4
+     - 4: products, two adder-tree stages, accumulator
    * - Partial-sum port
      - ``core_clk``
      - output register, credit counter (4)
      - 1
    * - Flush and reset
      - both
-     - flush state of each side, reset synchronizers, handshake synchronizers
+     - flush state machine of each side, reset synchronizers with the
+       channel reset stretch, handshake synchronizers
      -
 
 Each partition has three Gray pointers: the reorder head (``ch_clk`` to
@@ -184,8 +196,18 @@ That makes 24 pointers in the block. Every data and valid port of the
 partition is registered inside it. The ready input ``req_ready`` is the only
 exception (see Timing budgets).
 
+Besides the pointers, three single-bit levels cross inside a partition. The
+flush request goes from ``core_clk`` to ``ch_clk``, the channel's report comes
+back, and the channel reset, after its synchronizer and stretch, is
+synchronized to ``core_clk`` to drive ``stat_up``. The FIFO entries are held
+data, read only after the synchronized write pointer shows them. The
+crossings are bounded as given under Timing budgets.
+
 Reorder protocol
 ----------------
+
+The protocol below, with the flush and reset handshake, is the one that the
+reorder model proved (see Protocol models).
 
 Slots, tags and pairs
 ~~~~~~~~~~~~~~~~~~~~~
@@ -193,14 +215,20 @@ Slots, tags and pairs
 - The reorder memory has 128 slots, and a request's tag is its slot number.
 - Slots 2p and 2p + 1 form pair p, 64 pairs in all. The allocator hands out
   slots strictly in order, so tags always go out in whole pairs.
-- When a burst ends on the first slot of a pair and no further command is
-  waiting, the allocator adds a pad request for the burst's last address and
-  marks its slot as a pad. The pad's beat lands like any other and is
-  discarded by the reader. ``JOB_BEATS`` counts no pads.
-- Each slot has two flags on ``ch_clk``. The outstanding flag is set when the
+- A pad is issued only when the allocation pointer is odd and the command
+  queue is empty. It repeats the last beat's address, and its slot is marked
+  as a pad. A pad needs credit and FIFO room like any other request. Its beat
+  lands like any other, and the reader passes it together with its partner
+  in one read. A pad therefore costs the next beat no cycle. ``JOB_BEATS``
+  counts no pads.
+- One command is one row. The last beat of a command closes the row, and each
+  command gives one partial sum.
+- Each slot has two flags on ``ch_clk``. The issued flag is set when the
   controller accepts the slot's request and cleared when its beat lands. The
-  valid flag is set when the beat lands and cleared when the head passes it. A
-  beat whose slot has no request outstanding is dropped.
+  valid flag is set when the beat lands and cleared when the head passes it.
+- A response whose tag is not issued is dropped with no other effect. A beat
+  that lands while the channel side is not running clears its issued flag and
+  lowers the outstanding count, but it is not written.
 
 Head, crossing and read
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -216,6 +244,8 @@ Head, crossing and read
   The credit is 128 minus the slots allocated and not yet read. The allocator
   and the reader both run on ``core_clk``, so no credit crosses a clock
   boundary and at most 128 requests are outstanding on a channel.
+- The reader reserves the partial-sum credit when it takes a row's last beat,
+  so the pipeline behind the read does not stall.
 
 A pair per cycle
 ~~~~~~~~~~~~~~~~
@@ -275,6 +305,9 @@ Request FIFO
   synchronizer stage.
 - ``req_ready`` enables the request output register and the FIFO pop in the
   cycle it is sampled.
+- A request shown on the port is held, through a flush too, until the
+  controller accepts it. Only a channel reset withdraws it, and a request
+  that is never accepted stalls the flush until the channel is reset.
 
 Depth: an entry written on ``core_clk`` (1 ns) is seen by the channel side
 after about 3 channel cycles (3.75 ns), popped in the next (1.25 ns), and seen
@@ -285,22 +318,50 @@ free on the core side about 3 core cycles later (3 ns). This 9 ns round trip at
 Dot product
 -----------
 
-The dot product takes the beat from the reorder read register and, from the
-activation memory, the row addressed by the beat's place in its row (0 to
-``SLICE`` - 1). It multiplies ``LANES`` INT8 pairs, sums them in a registered
-adder tree and accumulates an INT32 row sum. The planned stages are the products, two
-adder-tree stages and the accumulator. The row sum leaves on the partial-sum
-port one row at a time, in row order. When the port's merge credit (4 entries)
-is used up, the dot product stalls.
+The dot product takes the beat from the reorder read's operand register and,
+from the activation memory, the row addressed by the beat's place in its row
+(0 to ``SLICE`` - 1). It multiplies ``LANES`` INT8 pairs, sums them in a
+registered adder tree and accumulates an INT32 row sum. Its stages are the
+products, two adder-tree stages and the accumulator. A row's partial sum
+leaves four core cycles after the operand register of its last beat. The row
+sum leaves on the partial-sum port one row at a time, in row order, against
+the merge credit (4 entries).
+
+An activation write must not meet a beat read, which an RTL assertion checks.
+If the two ever meet, the write takes the memory.
 
 A partial sum is at most 2,048 x 2^14 = 2^25 in magnitude and a row result at
 most 8 x 2^25 = 2^28, so the merge keeps every result exactly in 31 bits.
 
 At ``LANES`` = 32 a beat takes one core cycle. At ``LANES`` = 16 it takes two,
 which caps a channel at 16 GB/s (32 bytes per 2 ns) and the block at
-128 GB/s, below the 194.56 GB/s that the workload must reach. Only
-``LANES`` = 32 meets the throughput target as it stands. The first synthesis
-count and the LANES choice are recorded in the run table.
+128 GB/s, below the 194.56 GB/s that the workload must reach.
+
+The first synthesis (R1) gave these partition counts at each end of the
+accepted range:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 24 26
+
+   * - ``LANES``
+     - Cells
+     - Registers
+     - Standard cells (um2)
+     - With macros (um2)
+   * - 32
+     - 13,119
+     - 3,186
+     - 1,813
+     - 4,431
+   * - 16
+     - 11,288
+     - 2,906
+     - 1,532
+     - 4,150
+
+We keep ``LANES`` = 32. It is the value nearest the planned 24,000 cells and
+the only one that meets the throughput target.
 
 Top units
 ---------
@@ -314,27 +375,27 @@ Top units
      - Contents
    * - Weight scheduler
      - ``core_clk``
-     - job state machine (idle, load, stream, drain, flush), copies of
-       ``ROWS``, ``SLICE`` and ``WBASE``, row counters and command credits
-       (4 per partition), 512-row window, abort, status and event flops,
-       ``JOB_CYCLES`` and ``JOB_BEATS``
+     - job state machine, copies of ``ROWS``, ``SLICE`` and ``WBASE``, row
+       counters and command credits (4 per partition), 512-row window, abort,
+       status and event flops, ``JOB_CYCLES`` and ``JOB_BEATS``
    * - Activation distributor
      - ``core_clk``
      - ``act_ready`` in the load phase, registered activation bus to all
        partitions with a valid for each
    * - Split-K merge
      - ``core_clk``
-     - eight input queues (4 entries each), arbiter, two 256x34 banks, read
-       then add-count-write pipeline with forwarding, zero sweep
+     - eight input queues (4 entries each), round-robin arbiter, two 256x34
+       banks, five-stage pipeline with forwarding, zero sweep
    * - Result packer
      - ``core_clk``
-     - eight rows per beat, output buffer, ``res_valid``/``res_ready``
+     - eight rows per beat, 16-row buffer, room signal to the merge,
+       ``res_valid``/``res_ready``
    * - Register file
      - ``cfg_clk``
      - AXI4-Lite slave, job registers, reads of the scheduler's status flops
    * - Retiming stages
      - ``core_clk``
-     - one register stage on the paths to partitions 4 to 7
+     - one register stage on the core paths to partitions 4 to 7
    * - Clock muxes, reset synchronizers
      - all
      - one scan clock mux per functional clock, one synchronizer per reset
@@ -343,22 +404,50 @@ Top units
 Merge
 ~~~~~
 
-- Row r lives in bank r mod 2 at entry (r / 2) mod 256. An entry holds a
-  31-bit sum and a 3-bit arrival count.
-- The arbiter takes one partial sum per cycle from the eight input queues.
-  Each queue holds one partition's rows in order.
-- Read: the entry is read from its bank. The bank's inputs and outputs are
-  registered, with no logic on the macro side.
-- Add-count-write, one core cycle: a 31-bit add, the count increment and the
-  forwarding mux. When an earlier operation on the same entry has not yet
-  written back, its result is taken through the forwarding mux in place of the
-  stale read.
-- Write: the sum and count go back to the entry. On the eighth arrival (count
-  7 before the add) the entry is written to zero instead and the sum goes to
-  the packer, sign-extended to 32 bits.
-- Each bank is single-ported, and an operation uses it twice. The write is
-  placed an odd number of cycles after the read, so operations that alternate
-  banks run at one per cycle and operations on one bank at one per two cycles.
+Row r lives in bank r mod 2 at entry (r / 2) mod 256. An entry holds a 31-bit
+sum and a 3-bit arrival count. Each input queue holds one partition's partial
+sums in row order, and the merge keeps a row counter for each queue, which
+restarts at each accepted START. An operation granted in cycle j runs
+through five stages:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - Stage
+     - Cycle
+     - Work
+   * - Select
+     - j
+     - round-robin grant among the queues whose bank is free, while the packer
+       has room
+   * - Gather
+     - j + 1
+     - queue head and row counter, ``psum_credit`` to the partition, bank pins
+       loaded for the read
+   * - Read
+     - j + 2
+     - bank read
+   * - Capture
+     - j + 3
+     - read word registered, entry compared with the operation two cycles
+       ahead
+   * - Write
+     - j + 4
+     - 31-bit add, count plus one, write pins loaded. On the eighth arrival
+       (old count 7) the entry is written to zero and the sum goes to the
+       packer.
+
+The bank's inputs and outputs are registered, with no logic on the macro side,
+so the SRAM itself writes at j + 6. Each bank is single-ported, which gives
+two rules:
+
+- A bank that took an operation one or three cycles earlier takes no new one.
+  Operations that alternate banks therefore run at one per cycle, and
+  operations on one bank at one per two cycles.
+- Forwarding is needed only at a distance of two. When the operation two
+  cycles ahead wrote the same entry, its result is taken from the last-write
+  registers in place of the stale read.
 
 A row costs eight operations. In the worst case of one per two cycles, the
 merge keeps up with the partitions when 8 / (1.25 ns x ``SLICE``) is at most
@@ -376,13 +465,60 @@ an entry still in use.
 SRAM content survives a reset and is unknown at power-up. After every core
 reset and every abort the merge writes zero to all 256 entries of both banks at
 once, which takes 256 cycles, and the scheduler starts nothing until the sweep
-ends. No path depends on the banks' initial content.
+ends. Partial sums that arrive during the flush are dropped. No path depends on
+the banks' initial content.
+
+The packer holds 16 rows, the beat being packed and the beat held on the
+port. The merge may still release rows that it selected up to six cycles
+before it sees room fall, and room is itself one cycle old. The merge
+therefore selects only while the packer holds at most 9 rows (7 free).
 
 Scheduler and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - State
+     - Work
+     - Next
+   * - ``IDLE``
+     - READY high while all channels are up
+     - ``LOAD`` on an accepted START, ``FLUSH`` on a fall of ``stat_up``
+   * - ``LOAD``
+     - ``act_ready`` high until ``8 * SLICE`` beats are taken
+     - ``STREAM``, or ``FLUSH`` on an abort
+   * - ``STREAM``
+     - commands within the credits and the window
+     - ``DRAIN`` once all rows are sent, or ``FLUSH`` on an abort
+   * - ``DRAIN``
+     - waits for the last result beat to be taken
+     - ``IDLE`` (DONE), or ``FLUSH`` on an abort or a fall of ``stat_up``
+   * - ``FLUSH``
+     - ``cmd_flush`` high, merge sweep
+     - ``FLUSH_EXIT`` once all ``stat_idle`` are high and the sweep is done
+   * - ``FLUSH_EXIT``
+     - ``cmd_flush`` low
+     - ``IDLE`` once all ``stat_idle`` are low, or ``FLUSH`` again if a
+       channel fell during the flush
+
+- A core reset puts the scheduler in ``FLUSH`` with ``cmd_flush`` high. An
+  abort is an ABORT edge or a fall of any ``stat_up`` in ``LOAD``, ``STREAM``
+  or ``DRAIN``. BUSY falls and FLUSH rises in the cycle it is taken, and a
+  command decided in that cycle is not sent.
+- READY is a flop, set when the next state is ``IDLE`` and all ``stat_up``
+  are high.
+- A channel reset with no job running runs a full flush and sets only its
+  CH_RESET bit. A channel reset during a flush causes a second full flush.
+- A START in the cycle of a channel fall is rejected. A last result beat
+  taken in the cycle of a channel reset sets DONE, and a flush follows.
+- ``JOB_BEATS`` adds ``8 * SLICE`` for each released row.
 - The register file runs on ``cfg_clk`` and is wired to the scheduler
-  directly, timed as a synchronous path both ways with no synchronizer.
+  directly, timed as a synchronous path both ways with no synchronizer. An
+  AXI4-Lite write takes at least three ``cfg_clk`` cycles and a read two.
+  The address is decoded on bits 11:2. CTRL acts only with ``wstrb[0]`` set,
+  and an EVENTS clear is masked by the byte strobes.
 - A ``cfg_clk`` register holds its value for two core cycles. The scheduler
   therefore acts on START, ABORT and an EVENTS clear by edge, once, in the
   first core cycle that shows them.
@@ -393,29 +529,73 @@ Scheduler and register file
   bits. A set in the same core cycle as its clear wins.
 - The scheduler copies ``ROWS``, ``SLICE`` and ``WBASE`` at START, so a cfg
   reset alone leaves a running job undisturbed.
-- The paths to partitions 4 to 7 carry one retiming stage. Their loops of 4
-  command credits and 4 partial-sum credits are about 6 core cycles long,
-  which 4 entries cover for any K-slice of 2 beats or more. At a K-slice of 1
-  the merge sets the rate anyway.
+- The paths to partitions 4 to 7 carry one retiming stage. Their command and
+  partial-sum credit loops take about 6 core cycles, against 4 for the near
+  partitions. Four entries cover that for any K-slice of 2 beats or more. At a
+  K-slice of 1 the merge sets the rate anyway.
 
 Latency
 -------
 
-From a beat landing to its use in the dot product the pipeline takes at most
-three channel cycles (port register, memory write, head update) and six core
-cycles (two synchronizer stages with up to one cycle of phase, the read
-pointer compare, the register-file read and the operand register). That is
-3 x 1.25 + 6 x 1.0 = 9.75 ns, within the 10 ns target.
+From a beat landing to its use in the dot product the partition takes at most
+two channel cycles and six core cycles:
 
-The time is counted from ready(k), the channel cycle in which beat k, every
-older beat and the other beat of its pair have landed. The pair's other beat is
-included because the head passes whole pairs. A beat queued behind older beats
-waits one core cycle for each. Assertions in the RTL hold the rule
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
 
-   use(k) <= max(ready(k) + 10 ns, use(k - 1) + 1 core cycle)
+   * - Edge
+     - Clock
+     - Step
+   * - E0
+     - ``ch_clk``
+     - port register takes the beat
+   * - E1
+     - ``ch_clk``
+     - write pins loaded and valid flag set
+   * - E2
+     - ``ch_clk``
+     - head and head Gray register move, and the macro writes
+   * - 1 to 3
+     - ``core_clk``
+     - two synchronizer stages, and one more edge when the first stage
+       samples in its setup window
+   * - 4
+     - ``core_clk``
+     - read decision register
+   * - 5
+     - ``core_clk``
+     - register-file read
+   * - 6
+     - ``core_clk``
+     - operand register (the use)
 
-while the dot product is not stalled by the partial-sum port. They are active
-in every bench run.
+That is 2 x 1.25 + 6 x 1.0 = 8.5 ns, within the 10 ns limit. The beat in an
+even slot also waits for its partner, which the rule below counts.
+
+The limit is counted from ready(k), the channel cycle in which beat k, the
+other beat of its pair and every older beat have landed. The pair's other beat
+is included because the head passes whole pairs. Beats queued behind older
+ones are used one per core cycle, but after a pair closed by a pad the step is
+two core cycles, because the head passes one pair per channel cycle and such a
+pair carries one beat. The rule is
+
+   use(k) <= max(ready(k) + 10 ns, use(k - 1) + step)
+
+with a step of one core cycle, or two after a pad-closed pair, while the dot
+product is not held by the partial-sum credit.
+
+The rule spans both clocks. The RTL checks each clock's half with an
+assertion that is active in all bench runs:
+
+- On ``ch_clk`` a beat on the reorder write port has its slot flagged
+  valid.
+- On ``core_clk`` the reader does not stay idle while the synchronized head
+  shows a slot, unless the partial-sum credit or the beat spacing at
+  ``LANES`` below 32 holds it.
+
+The end-to-end rule is the testbench's to measure, from each beat's landing
+in its channel model to its use.
 
 Throughput
 ----------
@@ -451,8 +631,9 @@ with a reorder spread of 16. Its figure counts useful weight bytes (no pads)
 from the first response beat landing to the last. Because the slow channel's
 last beat lands 40 ns after the others', a run of n beats per channel gives at
 best 204.8 x 1.25n / (1.25n + 40) GB/s. Reaching 194.56 GB/s needs n of at
-least 608 with no other loss, so the workload carries at least 1,024 beats per
-channel (64 rows of 16 beats), for which the bound is 198.6 GB/s.
+least 608 with no other loss, so the workload must carry at least 1,024 beats
+per channel. Its job has 128 rows of 16 beats (2,048 beats per channel), for
+which the bound is 201.6 GB/s. The RTL reached 201.1 GB/s (R4).
 
 Flush and reset
 ---------------
@@ -463,48 +644,152 @@ on any channel's reset. A channel reset flushes even with no job running,
 because that partition's core side must return to slot zero with its channel
 side. The events set in each case are given in the interface specification.
 
-The flush runs in this order:
+Handshake
+~~~~~~~~~
 
-1. The scheduler stops sending commands, clears its per-partition credits and
-   raises ``cmd_flush`` to every partition. The merge clears its input queues
+Inside a partition the core side passes the flush to the channel side as a
+request level, and the channel side answers with a report level. Both are
+single bits through two-flop synchronizers, and together they form a strict
+four-phase handshake.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Side
+     - State
+     - Work
+   * - core
+     - run
+     - takes commands and allocates. Goes to flush when ``cmd_flush`` is high
+       or ``stat_up`` is low.
+   * - core
+     - flush
+     - command queue, burst, accumulator and partial-sum port cleared, no
+       allocation, commands dropped without a credit. The request rises only
+       while the report is low. The flush completes when the request, the
+       report and ``stat_up`` are all high, and the allocation, read and FIFO
+       write pointers and the credit clear on that edge.
+   * - core
+     - settle, idle
+     - one cycle to recheck ``stat_up``, then ``stat_idle`` rises while
+       ``cmd_flush`` is high
+   * - core
+     - resume
+     - entered when ``cmd_flush`` falls, and the request falls with it. Goes
+       to run once the report has fallen with ``stat_up`` high, and
+       ``stat_idle`` falls in that cycle.
+   * - channel
+     - hold
+     - after a reset. The request port stays quiet until the first flush.
+   * - channel
+     - run
+     - pops the FIFO, moves the head and writes landing beats
+   * - channel
+     - drain
+     - entered on a high request. No pops, the head stops, and landing beats
+       are dropped (issued flag cleared, outstanding count lowered).
+   * - channel
+     - clear
+     - entered at zero outstanding with no request shown on the port. The FIFO
+       read pointer, the head and the flags clear.
+   * - channel
+     - done
+     - the report rises one channel cycle after the clear. A low request
+       returns the channel side to run and drops the report.
+
+A fall of ``stat_up`` puts the core side in flush from any state, in the cycle
+it is seen. These rules keep the two sides in step:
+
+- The crossing pointers change to zero only inside the handshake, never by a
+  reset.
+- Each side clears its pointers before the edge that tells the other side.
+  The report rises one channel cycle after the head and read pointer clear,
+  and the request falls two core edges after the write pointer clears at the
+  earliest. Each clear is then seen before the edge that follows it.
+- The request rises only while the report is low, so a report left high by
+  the last flush is never taken as the end of a new one. The top keeps the
+  same rule with ``cmd_flush`` and ``stat_idle``. Its other rules are in the
+  interface specification (section Partition ports).
+
+Order of events
+~~~~~~~~~~~~~~~
+
+1. The scheduler takes the abort, clears its per-partition credits and
+   raises ``cmd_flush`` to all partitions. The merge clears its input queues
    and starts the zero sweep.
-2. Each partition's core side clears its command queue, row accumulator and
-   partial-sum port, stops allocating, and passes the flush to ``ch_clk``
-   through a synchronizer.
-3. The channel side stops sending requests and drops landing beats, without
-   setting flags, until its outstanding count is zero. It then clears the
-   request FIFO's read side, the head and the flags, and reports back through
-   a synchronizer.
-4. The core side clears its allocation and read pointers, the FIFO's write
-   side and the credit, and raises ``stat_idle``.
-5. When every ``stat_idle`` is high and the sweep is done, the scheduler drops
-   ``cmd_flush``. Each channel side leaves its flush and reports back, and
-   ``stat_idle`` falls.
-6. READY rises once every ``stat_idle`` is low and every channel is up.
+2. Each partition's core side enters flush, clears its command queue, burst,
+   accumulator and partial-sum port, and raises the request once the report
+   is low.
+3. The channel side drains. A request already shown on the port stays until
+   the controller accepts it.
+4. At zero outstanding the channel side clears its FIFO read pointer, head and
+   flags, and raises the report.
+5. The core side clears its allocation, read and FIFO write pointers and the
+   credit, and raises ``stat_idle``.
+6. When all ``stat_idle`` are high and the sweep is done, the scheduler drops
+   ``cmd_flush``.
+7. Each core side drops its request, the channel side returns to run and drops
+   the report, and the core side returns to run. ``stat_idle`` falls.
+8. When all ``stat_idle`` are low the scheduler returns to ``IDLE``, and
+   READY rises if all channels are up.
 
 With every channel up, an abort lasts the longer of the 256-cycle sweep and
 the slowest outstanding response, plus the handshakes' synchronizer cycles.
 
-The two halves of every crossing return to their initial state through a
-reset handshake:
+Resets
+~~~~~~
 
-- A side in reset or flush holds its interface quiet. Neither side leaves that
-  state until the other has reported, through a synchronizer, that it took its
-  reset on an edge of its own clock.
-- A core reset puts every partition's core side in the flush state, and
-  ``cmd_flush`` resets high. Both ends of the handshake therefore start the
-  flush together, although the top and each partition release the core reset
-  in synchronizers of their own.
-- The channel side is reset only by ``ch_rst_n``, which also resets the
-  channel's controller, so no answer to an older request arrives after it. A
-  core reset leaves the channel side running, and it drops the beats still due
-  before it clears.
-- ``ch_clk`` may stop at any time while ``ch_rst_n`` is low. The channel reset
-  synchronizer asserts asynchronously, and its output is synchronized to
-  ``core_clk`` to drive ``stat_up``, so ``stat_up`` falls even with
-  ``ch_clk`` stopped. ``stat_up`` rises only after the channel side has taken
-  its reset on its own clock and reported back. Until then the flush cannot
-  end and READY stays low.
+The channel side is reset only by ``ch_rst_n``, which also resets the
+channel's controller, so no answer to an older request arrives after it. A
+core reset leaves the channel side running, and it drops the beats still due
+in the flush that follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Core reset
+     - Channel reset
+   * - Core state
+     - to flush
+     - kept, goes to flush on ``stat_up`` low
+   * - Command queue, burst, accumulator, partial-sum port
+     - cleared
+     - kept, cleared by the flush
+   * - Allocation and read pointers, FIFO write pointer and entries
+     - kept
+     - kept
+   * - Flush request
+     - kept
+     - cleared while ``stat_up`` is low
+   * - Channel state
+     - kept
+     - to hold
+   * - Head, FIFO read pointer
+     - kept
+     - kept
+   * - Issued and valid flags, outstanding count, report
+     - kept
+     - cleared
+
+- ``cmd_flush`` resets high and each core side resets into flush, so both
+  ends of the handshake start the flush together, although the top and each
+  partition release the core reset in synchronizers of their own.
+- ``ch_clk`` may stop at any time while ``ch_rst_n`` is low. The channel
+  reset synchronizer asserts asynchronously and drives ``stat_up`` through a
+  synchronizer on ``core_clk``. ``stat_up`` therefore falls within three core
+  cycles even with ``ch_clk`` stopped.
+- After its synchronizer releases, the channel side stays in reset for 8 more
+  ``ch_clk`` cycles, and ``stat_up`` rises within three core cycles after
+  that. The core side must see ``stat_up`` low and its dropped request must
+  reach the channel side first. That takes at most four core cycles to see
+  ``stat_up`` low and drop the request, and three channel cycles to cross,
+  7.75 ns from the fall of ``ch_rst_n``. The channel side leaves reset no
+  sooner than 2 + 8 channel cycles (12.5 ns) after the pin rises, however
+  short the pulse.
+- Until ``stat_up`` rises the flush cannot end and READY stays low.
 
 The outcome of each reset alone, as seen at the ports, is the table in the
 interface specification (section Aborts and resets).
@@ -537,31 +822,8 @@ Size
      -
      - 2
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Estimate
-     - Partition
-     - Top
-   * - Cells
-     - 24,000
-     - 14,000
-   * - Synthesized cell area at 0.12 um2 per cell
-     - 2,880 um2
-     - 1,680 um2
-   * - Routed cell area, 20% more for scan, taps, clock tree, repair and hold
-       buffers
-     - 3,456 um2
-     - 2,016 um2
-   * - Macro area
-     - 2,680 um2
-     - 750 um2
-
-Every figure in the second table is an estimate until the first synthesis and
-placement. The hold buffers at the register-file pins are a large part of the
-growth: about five for each of the 144 non-clock inputs of the four register
-files, 2,880 in all.
+The macros take 2,680 um2 in each partition and 750 um2 at the top. The cell
+counts are given under Levels and Dot product.
 
 Floorplan
 ---------
@@ -570,48 +832,86 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The outline is fixed at RTL freeze and never grows, so the partition is sized
-for its routed area, not its synthesized one. At 54% utilization the routed
-cells and macros need (3,456 + 2,680) / 0.54 = 11,360 um2.
+for its routed area, not its synthesized one. We sized it from the first
+synthesis (R1):
 
-The aspect ratio follows from the die. A partition of w x h um gives a die
-8w + 80 um wide (seven 10 um channels and 5 um at each end) and 2(h + 44) um
-tall (4 um below the row and a 40 um strip above it). A 4:1 bounding box then
-needs w = h + 34, and w x h = 11,360 um2 gives h = 90.9 um and w = 124.9 um.
-We round up to 126 x 92 um (11,592 um2), which puts the estimated routed area
-at 52.9% utilization. The first synthesis and placement replace these figures
-before the outline is frozen.
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Area (um2)
+   * - Standard cells after synthesis at ``LANES`` = 32
+     - 1,813
+   * - Routed cells, 25% more for scan (13%), placement repair (3%), the
+       clock tree and hold buffers (about 9%)
+     - 2,270
+   * - Macros (4 x 280.9 + 1,556.1)
+     - 2,680
+   * - Taps
+     - 64
+   * - Total
+     - 5,014
+   * - Core at 54% utilization
+     - 9,280
+
+The hold buffers are a large part of the growth: about five for each of the
+144 non-clock inputs of the four register files, 2,880 in all.
+
+A core of 306 rows by 2,070 sites (111.78 x 82.62 um, 9,235 um2) puts that
+estimate at 54.3%, and with a 1.08 um margin on each side the partition is
+113.94 x 84.78 um. Placement measured 52.4% before the clock tree and hold
+buffers (R5). The outline is flatter than the first estimate of 126 x 92 um,
+because the activation SRAM stands beside the register files, not above them.
 
 Die
 ~~~
 
-The die is an L in a 1,088 x 272 um bounding box (8 x 126 + 80 by
-2 x (92 + 44)), 4:1.
+The long leg holds 4 um of rows below the partitions, the partitions and a
+40 um strip above them. The eight partitions stand in one row with 10 um
+plain channels and 5 um at each end. Snapped to the site (0.054 um) and row
+(0.27 um) grid this gives, as built (R5):
+
+- partition pitch 113.94 + 10.044 = 123.984 um, with 5.184 um at the west end
+  and 5.076 um at the east
+- die width 8 x 113.94 + 7 x 10.044 + 5.184 + 5.076 = 992.088 um
+- long leg 4.05 + 84.78 + 40.23 = 129.06 um tall, and the die twice that,
+  258.12 um
+
+The bounding box is 3.84:1, close to the 4:1 asked for. The notch is the
+north-east three quarters of the width and half of the height, and the die is
+drawn as an L-shaped polygon.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 18 26 20 36
 
    * - Region
      - x (um)
      - y (um)
      - Contents
    * - Long leg
-     - 0 to 1,088
-     - 0 to 136
-     - partitions (y 4 to 96), top strip (y 96 to 136)
+     - 0 to 992.088
+     - 0 to 129.06
+     - partitions (y 4.05 to 88.83), top strip (y 88.83 to 129.06)
    * - Partition N
-     - 5 + 136N to 131 + 136N
-     - 4 to 96
+     - 5.184 + 123.984N to 119.124 + 123.984N
+     - 4.05 to 88.83
      - ``u_chanN``
    * - Short leg
-     - 0 to 272
-     - 136 to 272
+     - 0 to 248.022
+     - 129.06 to 258.12
      - merge, scheduler, activation distributor and result packer at its east
        side, merge banks
    * - Notch
-     - 272 to 1,088
-     - 136 to 272
+     - 248.022 to 992.088
+     - 129.06 to 258.12
      - kept for the network router: no cells, wires or pins
+
+The two merge banks stand in one column 30 um west of the notch, mirrored so
+that their pins face east toward the merge pipeline and the stream registers.
+Each has a 2 um halo and a 5 um soft blockage beside its pins for about five
+hold buffers an input.
 
 Pins
 ~~~~
@@ -622,49 +922,56 @@ Pins
 
    * - Edge
      - Pins
-   * - Top, south edge under partition N
+   * - Top, south edge under partition N (M5)
      - ``pcN_rsp_*``, ``pcN_req_*``, ``ch_clkN``, ``ch_rst_nN`` (303 pins),
-       with ``ch_clkN``'s scan mux next to its pin
-   * - Top, inner west edge of the notch (x 272, y 136 to 272)
-     - ``act_*``, ``res_*`` (516 pins)
-   * - Top, north edge of the long leg (y 136, x 272 to 1,088)
-     - ``axil_*`` (106 pins), scan ports (38), ``core_clk``, ``cfg_clk``,
-       ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``
+       each below the partition pin that it feeds, with ``ch_clkN``'s scan mux
+       beside its pin
+   * - Top, west edge of the notch (x 248.022, M4)
+     - ``act_*`` on the lower half, next to the strip, and ``res_*`` on the
+       upper half, next to the merge banks (516 pins)
+   * - Top, north edge of the long leg (y 129.06, M5)
+     - ``axil_*`` (106 pins) running east from the notch corner, scan ports
+       (38) above the scan pins of their partitions, ``core_clk``,
+       ``cfg_clk``, ``scan_clk``, ``core_rst_n``, ``cfg_rst_n``
    * - Partition, south edge
-     - ``rsp_*``, ``req_*``, ``ch_clk``, ``ch_rst_n``, chain 0 scan ports
-       (305 pins)
+     - ``req_*`` at the west end, ``rsp_data[127:0]``, ``ch_clk`` and
+       ``ch_rst_n``, ``rsp_data[255:128]``, then ``rsp_valid``, ``rsp_tag``
+       and chain 0 scan ports (305 pins)
    * - Partition, north edge
-     - ``cmd_*``, ``actw_*``, ``psum_*``, ``stat_*``, ``core_clk``,
-       ``core_rst_n``, ``scan_mode``, ``scan_en``, chain 1 scan ports
-       (343 pins)
+     - ``cmd_*``, ``psum_*`` and ``stat_*`` at the west end, scan ports of
+       chain 1, ``actw_valid``, ``actw_addr`` and ``actw_data[127:0]``,
+       ``core_clk`` and ``core_rst_n``, ``actw_data[255:128]`` (343 pins)
 
 - Channel N's pins stand directly below partition N, PC0 to PC7 from west to
   east in the controllers' order.
-- ``core_clk`` and ``cfg_clk`` stand at x = 544 um, midway between the core
-  clock pins of PC0 (x 68) and PC7 (x 1,020). The farthest partition clock pin
-  is then 476 um along the strip and 40 um down, about 516 um from the root.
-- A partition's ``rsp_data`` pins are ordered so that each 64-bit quarter lies
-  under its register file.
+- Each half of ``rsp_data`` lies under its pair of register files, with the
+  channel clock and reset between the halves.
+- ``core_clk`` (x 488.268 um) and ``cfg_clk`` (x 490.236 um) stand midway
+  between the core clock pins of PC0 (x 55.3 um) and PC7 (x 923.2 um). The
+  farthest partition clock pin is then about 435 um along the strip and 40 um
+  down, about 475 um from the root. Their scan muxes stand under the strip's
+  top edge beside them.
 
 Inside the partition
 ~~~~~~~~~~~~~~~~~~~~
 
-- Channel-clock logic stands in a band along the south edge, next to the
+- Channel-clock logic stands in a 9 um band along the south edge, next to the
   channel pins.
-- The four reorder register files stand side by side above the band. Their
-  pins are all on the west edge, so one of each pair is mirrored and the pair's
-  pin edges face a common channel. That channel holds the pair's hold buffers
-  (2 x 144 x 5 = 1,440 buffers of about 0.073 um2, about 105 um2), about 6 um
-  wide over the 33.6 um macro height at half density.
-- The dot product sits in the middle. The activation SRAM stands in the
-  north-east corner, unmirrored, with its west pin edge facing the
-  multipliers.
+- The four reorder register files stand in a row at y 10.8 um, above the
+  band, in the order RF0 (mirrored), an 11 um channel, RF1, RF2 (mirrored),
+  an 11 um channel, RF3. Their pins are all on the west edge, so each pair's
+  pin edges face their common channel. That channel holds the pair's hold
+  buffers (2 x 144 x 5 = 1,440 of about 0.073 um2, about 105 um2), which fill
+  its 11 x 33.6 um to about 28%.
+- The activation SRAM stands in the north-east corner, unmirrored, with its
+  west pin edge facing the dot product in the middle.
 - Core-side logic stands along the north edge, next to the core-side pins.
+- Macros are placed on a grid of 0.432 um by 2.16 um (8 sites by 8 rows).
 
 Top strip
 ~~~~~~~~~
 
-The 40 um strip carries the east-west buses on M4 and M6, their retiming
+The 40.23 um strip carries the east-west buses on M4 and M6, their retiming
 stages and the core clock trunk. Its busiest point is just east of the short
 leg, where the buses of partitions 2 to 7 pass:
 
@@ -686,12 +993,13 @@ leg, where the buses of partitions 2 to 7 pass:
    * - Total
      - 739
 
-Across 40 um, M4 (0.048 um pitch) and M6 (0.064 um pitch) give 833 + 625 =
-1,458 horizontal tracks, so the busiest point uses about half of them.
+Across 40.23 um, M4 (0.048 um pitch) and M6 (0.064 um pitch) give 838 + 628 =
+1,466 horizontal tracks, so the busiest point uses about half of them.
 
-Paths from the short leg to partitions 0 to 3 stay under about 400 um. Those to
-partitions 4 to 7 run up to about 850 um and get one retiming stage in the
-strip, and the credits absorb the added latency.
+Paths from the short leg to partitions 0 to 3 stay under about 400 um. The
+north-edge pins of partitions 4 to 7 lie up to about 740 um east of the notch
+corner. Those paths get one retiming stage in the strip, and the credits
+absorb the added latency.
 
 Layers and power
 ~~~~~~~~~~~~~~~~
@@ -705,18 +1013,41 @@ Layers and power
      - Power
    * - Partition
      - M1 to M6
-     - rails on M1 and M2, straps on M5 and M6 over cells and SRAMs, supply
-       pins on M6
+     - rails on M1 and M2, straps on M5 and M6 over cells and SRAMs, extra M5
+       straps over each macro, supply pins on the M6 straps
    * - Top
      - M1 to M7
-     - M7 straps on the partitions' M6 pins, M8/M9 mesh fed from a bump array
+     - rails on M1 and M2, M5 straps at a 5.4 um pitch, M6 straps at
+       10.8 um, M7 straps (0.544 um wide at 10.8 um) onto the partitions' M6
+       pins, and an M8/M9 mesh (1.6 um wide at 8 um for each rail) fed from a
+       bump array. The M9 straps are the block's supply pins.
+
+- A macro's supply pins are M4 bars across its width. The extra M5 straps, at
+  twice the core pitch, tie the bars to the M6 straps. The merge banks are
+  narrower than the top's M5 pitch and get M5 straps of their own.
+- M6 to M7 vias get a cut pitch of 0.34 by 0.08 um and M8 to M9 vias one of
+  0.114 um, because vias packed closer than the DRC deck's V6 spacing are
+  caught only by the sign-off DRC.
+- Bumps sit on a 40 um checkerboard with 16 um pads, VDD and VSS
+  alternating, 93 of them inside the die. Each is given to the analysis as
+  three source points along each M9 strap of its rail under its pad.
+
+Each rail has one bump per 3,200 um2, about 14 mA at the partitions' 3 W/mm2
+and 0.7 V. With straps at an 8 um pitch a 16 um pad always covers two straps
+of its own rail. M9 at 0.4 ohm per square makes the mesh about 2 ohm per
+square for each rail, so a bump fed over its pad drops about
+14 mA x 2 / 2 pi x ln(57 / 16) = 6 mV, or 0.8%, before the vias and M7.
+Here 57 um is the spacing of a rail's bumps on the checkerboard.
 
 The static IR drop limit is 3% per rail. Because the drops of the two levels
 add, it is split as 0.5% for the partition, whose own drop is small, and 2.5%
-for the top, whose grid carries the whole block's current from the bumps. Each
-bump is given to the analysis as source points along the straps under its
-pad. The IR analysis takes these macro powers: 2.0 mW per fakeregfile_128x64,
-3.5 mW per fakeram7_64x256 and 1.2 mW per fakeram7_256x34.
+for the top, whose grid carries the whole block's current from the bumps. The
+IR analysis takes these macro powers: 2.0 mW per fakeregfile_128x64, 3.5 mW
+per fakeram7_64x256 and 1.2 mW per fakeram7_256x34.
+
+After placement the top reads 1.40% on VDD and 1.37% on VSS against its 2.5%
+(R5). That figure is an estimate, with each partition taken as 35 mW (3 W/mm2
+over the first planned 126 x 92 um) and no routed grid.
 
 Timing budgets
 --------------
@@ -802,7 +1133,7 @@ BUFx4_ASAP7_75t_L and loaded with 4 fF.
      - within each partition
 
 The core clock trunk runs on M6 and M7 with the clock wire's own RC setting.
-It reaches every partition's clock pin within about 516 um of the root, which
+It reaches every partition's clock pin within about 475 um of the root, which
 the 300 ps trunk budget covers. ``ch_clkN`` enters its partition a few microns
 from its pin, through its scan mux.
 
@@ -837,29 +1168,18 @@ testbench from the specification.
 - The Python reference model computes the GEMV, the split-K partial sums, the
   merge and the result packing, and writes the expected data under
   ``tests/cases``.
-- Two Murphi models run with ``make model``, outside CI:
-
-  - The reorder model holds the tag, slot, pair, pad and credit protocol, the
-    head's Gray count through a synchronizer that may lag, and the flush and
-    reset handshake with core and channel resets at any time. It runs at the
-    smallest size at which requests collide and checks ownership, data,
-    order and deadlock.
-  - The merge model runs the read and add-count-write pipeline cycle by
-    cycle, with forwarding, banks by parity, the window and the zero sweep
-    from arbitrary SRAM content. It checks every released sum, release only
-    after all arrivals, release order, no stale count at a job's start, and
-    deadlock.
-
-  Model results are recorded in the run table.
-
+- Two Murphi models of the reorder protocol and the merge run with
+  ``make model``, outside CI (see Protocol models).
 - The testbench ``wfe_tb`` has eight channel models with their own latency,
   a reorder spread of up to 16 beats and at most one beat per channel cycle.
-  Its runs are listed below.
+  Its runs are listed below, and all eleven pass on the RTL (R4).
 - The sign-off command checks the bench on RTL and netlists, coverage,
   mutants, equivalence, crossings, timing at both corners, the layout, IR drop,
   DRC, LVS and the workload's figure.
 - Our own scripts cover the targets that the sign-off command does not
-  measure (second table below).
+  measure (second table below). The floorplan rule check runs in CI on the
+  placed partition, and CI also runs it on a bad case under ``tests/cases``,
+  where it must fail.
 
 .. list-table::
    :header-rows: 1
@@ -926,7 +1246,7 @@ testbench from the specification.
    * - Utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers
      - as in Floorplan and Test
-     - placed design, in CI
+     - placed partition in CI, placed top outside it
    * - Scan shift
      - every one of the 18 chains
      - final netlists, in the simulator
@@ -936,3 +1256,150 @@ testbench from the specification.
    * - Flat timing
      - setup and hold across both levels
      - routed hierarchy
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+We model-checked the reorder protocol, with its flush and reset handshake,
+and the merge pipeline. The partition's handshake was brought in line with the
+reorder model, and the merge RTL was written after its model. Both models run
+at the smallest size at which requests collide, with idle fields undefined,
+and ``make model`` fails a model that runs past five minutes. The figures are
+from M1, with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 22 18
+
+   * - Model
+     - Size
+     - States (rules fired)
+     - Time
+   * - reorder
+     - 4 slots (2 pairs), FIFO of 2, jobs of 2 commands of 1 to 3 beats,
+       flush count modulo 4
+     - 38,796,416 (145,019,012)
+     - 98 to 105 s, 1.9 GB
+   * - reorder, reduced
+     - 1 command, 2 flushes
+     - 344,744
+     - 4 s
+   * - merge
+     - 3 partitions, queues of 2, 2 banks of 2 entries, jobs of 6 rows,
+       window of 4
+     - 28,278 (270,084)
+     - under 1 s
+
+The reorder model holds the request generator (slots in pairs, pads, credit),
+the request FIFO, a controller that answers accepted requests in any order,
+the response capture with its issued and valid flags and outstanding count,
+the head and its crossing, the reader, and the flush and reset handshake with
+core and channel resets at any time. A synchronized copy may lag its source
+by any number of steps. It checks:
+
+- ownership: no slot allocated twice while live, no tag issued twice, no slot
+  filled twice and no beat for a tag that is not issued
+- data: a beat read belongs to the request and the flush count of its
+  slot
+- order: beats are read in address order
+- pointers: no copy of a pointer is used while the pointer is being cleared,
+  and the head never runs ahead of the allocation
+- a drained job leaves the flags, pointers and controller entries clean, and
+  the credit does not go negative
+
+The merge model runs the pipeline cycle by cycle, with banks by parity,
+forwarding, the window and the zero sweep from unknown SRAM content. It checks
+each released sum against its partial sums, release only after all arrivals,
+release in row order, that no partial sum is added to another row's entry,
+that no bank is read and written in one cycle, that no stale entry is left at
+a job's start, and the window.
+
+Both models check for deadlock with the verifier's stuttering detection. A
+calm flag in each ends the injection of resets and aborts, after which each
+job must drain. The reduced reorder model also checks that jobs complete.
+Each check was seen to fail on a planted fault (no pad requests, a
+report that overtakes the pointer clears, no forwarding, no zero sweep and a
+release one arrival early).
+
+The writers had to decide what the first specification left open:
+
+- the four-phase flush handshake, its states and the order of its pointer
+  clears (Flush and reset)
+- that the crossing pointers change to zero only inside the handshake, and
+  what each reset keeps
+- that a pad needs credit and FIFO room
+- that the core side drops commands outside its run state, and the top sends
+  them only while ``cmd_flush`` is low
+- for the merge, a read in one cycle and the add, count and write in the next.
+  An operation on the other bank proceeds, one on the same entry takes the
+  forwarded word, and one on another entry of the same bank waits a cycle. A
+  release writes zero, row r is sent only while r is below the released rows
+  plus the entries, and the sweep runs after each reset and abort with the
+  partial sums that arrive during it dropped.
+
+The reorder choices are all in the RTL. The merge RTL keeps the merge rules
+but has a longer pipeline (see below). The reorder model also lets the channel
+side leave reset only after the core side has seen ``stat_up`` fall and its
+dropped request has reached the channel side. It leaves the length of that
+wait open, and the RTL meets it with the eight-cycle reset stretch (see
+Resets).
+
+What the models leave out:
+
+- The reorder model has no beat data (an address and a flush count stand for
+  it), no ready timing on the request port and no latency, and it holds
+  credits for one command only. The latency is left to the RTL assertions and
+  the bench.
+- The merge model has 3 partitions, 2 entries a bank and sums modulo 8, and no
+  packer, arbiter fairness, retiming or sweep length.
+- The merge model's pipeline is the one first specified, with the write one
+  cycle after the read. The built merge reads at j + 2 and writes back from
+  j + 4. Its forwarding at a distance of two and its bank rule of one or three
+  cycles are therefore covered by the bench alone.
+
+The reorder model failed seven times before the handshake held. Each
+counterexample led to a rule above and is a scenario in the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 36 32
+
+   * - Counterexample
+     - Fix
+     - Bench scenario (run)
+   * - A channel reset just after the channel side reported its flush done
+       left it waiting for a flush that never came.
+     - The core side finishes a flush only while ``stat_up`` is high.
+     - channel 3 reset around partition 3's report in an abort flush, then a
+       job (``abort``)
+   * - The same deadlock with a short channel reset.
+     - The channel side leaves reset only after the core side has seen
+       ``stat_up`` low (the reset stretch).
+     - shortest legal ``ch_rst_n3`` pulse mid-job, with ``ch_clk3`` running
+       and stopped, then an abort and a job (``clock_stop``)
+   * - A channel reset in the resume phase let the core side use a FIFO write
+       pointer that was being cleared.
+     - The core side leaves resume only while ``stat_up`` is high.
+     - channel 3 reset in the first cycles after ``cmd_flush`` falls at the
+       end of an abort (``abort``)
+   * - The core side saw ``stat_up`` low but did not act before it rose.
+     - A fall of ``stat_up`` puts the core side in flush in the cycle it is
+       seen, drops the request and aborts the job at the top.
+     - channel 3 reset around partition 3's report in a core reset flush
+       (``reset_core``)
+   * - The read pointer was cleared under a running core side.
+     - Strict four-phase handshake. The core side enters flush on
+       ``cmd_flush`` from run only, the request rises only after the report
+       is low, and a core reset does not force the request high.
+     - core reset in the first cycles after ``cmd_flush`` falls at the end of
+       an abort (``reset_core``)
+   * - The top raised ``cmd_flush`` again while ``stat_idle`` was still high
+       and took it as the end of the new flush.
+     - ``cmd_flush`` rises only while ``stat_idle`` is low.
+     - two aborts back to back, then a job (``abort``)
+   * - A command outlived a channel reset into the next job, because the top
+       learns of the reset later than the partition.
+     - Commands are dropped while the core side is flushing, and the top
+       aborts on the fall of ``stat_up``.
+     - channel 3 reset while the scheduler issues to partition 3, then a job
+       with partition 3's rows checked (``reset_channel``)
