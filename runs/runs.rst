@@ -64,7 +64,7 @@ estimates. A record follows for each run that decided something.
    * - R5
      - both
      - placement
-     - chan core +30.1, top core +99.8, cfg +609.2
+     - chan core +30.1, ch +362.3; top core +99.8, ch +311.0, cfg +609.2
      - 0
      - chan -3.0, top -1.8
      - n/a
