@@ -9,12 +9,13 @@ include tools/equiv.mk
 include flow/wfe.mk
 include tb/tb.mk
 include model/model.mk
+include tests/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_OUT := build/ci
 
-.PHONY: help test ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: help test ci ci-reset ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 help:
 	@echo "make test        the checks that CI runs (about 20 minutes)"
@@ -25,12 +26,15 @@ help:
 
 test: ci
 
-ci: ci-function ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-function ci-reset ci-flow ci-equiv ci-early ci-floorplan
 
 # FUNCTION
 ci-function:
-	$(SIGNOFF) run signoff/wfe_chan.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe_chan-function
-	$(SIGNOFF) run signoff/wfe.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe-function
+	$(SIGNOFF) run signoff/wfe_chan.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe_chan-function
+	$(SIGNOFF) run signoff/wfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe-function
+
+# FOUR-STATE RESET
+ci-reset: check-reset
 
 # FLOW
 ci-flow: ci-chan-place
