@@ -1,6 +1,11 @@
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SHELL := /bin/bash
 
+# KIT
+# The flow scripts find the ASAP7 platform through FLOW_HOME.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
 .DEFAULT_GOAL := help
 
 include tools/tools.mk
