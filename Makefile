@@ -15,6 +15,7 @@ include flow/wfe.mk
 include tb/tb.mk
 include model/model.mk
 include tests/checks.mk
+include scripts/timing/timing.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8

@@ -1,0 +1,109 @@
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from session import PROJECT_ROOT, SCRIPT_DIR, CheckError, finish, run_tcl
+
+CORNER_TAGS = {"slow": "SS", "fast": "FF"}
+SLACK_LINE = re.compile(r"^slack (max|min) (-?[0-9.]+) (\S+) (\S+)$")
+
+
+def write_top_netlist(layout, out, threads):
+    """The top's netlist from its layout, for a top with no netlist of its own yet."""
+    netlist = out / f"{layout.stem}.v"
+    run_tcl("openroad", SCRIPT_DIR / "netlist.tcl", out / f"netlist_{layout.stem}.log", threads,
+            {"LEVEL": "wfe", "CORNER": "slow", "LAYOUT_DEF": layout, "NETLIST": netlist})
+    return netlist
+
+
+def measure(mode, corner, inputs, out, threads):
+    lines = run_tcl("sta", SCRIPT_DIR / "flat.tcl", out / f"flat_{mode}_{corner}.log", threads,
+                    dict(inputs, LEVEL="flat", MODE=mode, CORNER=corner))
+    notes = [line for line in lines if line.startswith(("corner ", "input ", "parasitics ", "clocks "))]
+    slacks = {}
+    problems = []
+    if "clocks ideal" in lines:
+        problems.append(f"{mode} {CORNER_TAGS[corner]}: clocks are ideal, because a level has no built tree")
+    for line in lines:
+        if line.startswith("slack "):
+            match = SLACK_LINE.match(line)
+            if match:
+                slacks[match.group(1)] = (float(match.group(2)), match.group(3), match.group(4))
+            else:
+                problems.append(f"{mode} {CORNER_TAGS[corner]}: unparsed line '{line}'")
+    for side in ("max", "min"):
+        if side not in slacks:
+            problems.append(f"{mode} {CORNER_TAGS[corner]}: no {'setup' if side == 'max' else 'hold'} path timed")
+    return slacks, notes, problems
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of the top with every partition copy linked")
+    parser.add_argument("--top-netlist", type=Path, default=PROJECT_ROOT / "build/wfe/final.v")
+    parser.add_argument("--top-def", type=Path, help="write the top's netlist from this layout instead")
+    parser.add_argument("--top-spef", type=Path, default=PROJECT_ROOT / "build/wfe/final.spef")
+    parser.add_argument("--partition-netlist", type=Path, default=PROJECT_ROOT / "build/wfe_chan/final.v")
+    parser.add_argument("--partition-spef", type=Path, default=PROJECT_ROOT / "build/wfe_chan/final.spef")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"], choices=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_TAGS))
+    parser.add_argument("--min-setup", type=float, default=0.0, help="least setup slack, ps")
+    parser.add_argument("--min-hold", type=float, default=0.0, help="least hold slack, ps")
+    parser.add_argument("--out", type=Path, default=PROJECT_ROOT / "build/checks-sta/flat")
+    parser.add_argument("--threads", type=int, default=4)
+    arguments = parser.parse_args()
+
+    failures = []
+    try:
+        top_netlist = write_top_netlist(arguments.top_def, arguments.out, arguments.threads) \
+            if arguments.top_def else arguments.top_netlist
+    except CheckError as error:
+        finish([str(error)])
+    for kind, path in (("top netlist", top_netlist), ("partition netlist", arguments.partition_netlist)):
+        if not path.exists():
+            failures.append(f"no {kind} at {path}")
+    if failures:
+        finish(failures)
+
+    spefs = [arguments.top_spef, arguments.partition_spef]
+    missing = [str(path) for path in spefs if not path.exists()]
+    if missing:
+        failures.append(f"the run is without parasitics: no {' and no '.join(missing)}")
+    inputs = {
+        "TOP_NETLIST": top_netlist,
+        "CHAN_NETLIST": arguments.partition_netlist,
+        "TOP_SPEF": "" if missing else arguments.top_spef,
+        "CHAN_SPEF": "" if missing else arguments.partition_spef,
+    }
+
+    rows = []
+    for mode in arguments.modes:
+        for corner in arguments.corners:
+            tag = CORNER_TAGS[corner]
+            try:
+                slacks, notes, problems = measure(mode, corner, inputs, arguments.out, arguments.threads)
+            except CheckError as error:
+                failures.append(f"{mode} {tag}: {error}")
+                continue
+            for note in notes:
+                print(f"{mode} {tag} {note}")
+            failures.extend(problems)
+            if "max" in slacks and "min" in slacks:
+                rows.append((mode, tag, slacks["max"], slacks["min"]))
+                if slacks["max"][0] < arguments.min_setup:
+                    failures.append(f"{mode} {tag}: setup WNS {slacks['max'][0]:.1f} ps, "
+                                    f"{slacks['max'][1]} -> {slacks['max'][2]}")
+                if slacks["min"][0] < arguments.min_hold:
+                    failures.append(f"{mode} {tag}: hold WNS {slacks['min'][0]:.1f} ps, "
+                                    f"{slacks['min'][1]} -> {slacks['min'][2]}")
+
+    print()
+    print(f"{'mode':6} {'corner':6} {'setup WNS (ps)':>14} {'hold WNS (ps)':>13}")
+    for mode, tag, setup, hold in rows:
+        print(f"{mode:6} {tag:6} {setup[0]:14.1f} {hold[0]:13.1f}")
+    print(f"limits: setup slack at least {arguments.min_setup:g} ps, hold slack at least {arguments.min_hold:g} ps")
+    finish(failures)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,84 @@
+source [file dirname [info script]]/libraries.tcl
+
+set mode $::env(MODE)
+set partitions {u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7}
+
+# NETLISTS
+load_level_settings flat
+foreach liberty [corner_liberty $analysis_corner] {
+    read_liberty $liberty
+}
+require_file "partition netlist" $::env(CHAN_NETLIST)
+require_file "top netlist" $::env(TOP_NETLIST)
+read_verilog $::env(CHAN_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design wfe
+puts "corner $analysis_corner"
+foreach partition $partitions {
+    if {[get_property [get_cells $partition] ref_name] ne "wfe_chan"} {
+        error "$partition is not bound to the partition netlist"
+    }
+}
+puts "input netlists $::env(TOP_NETLIST) $::env(CHAN_NETLIST)"
+
+# PARASITICS
+# Each copy of the partition reads the same SPEF under its own path.
+if {$::env(TOP_SPEF) ne "" && $::env(CHAN_SPEF) ne ""} {
+    require_file "top parasitics" $::env(TOP_SPEF)
+    require_file "partition parasitics" $::env(CHAN_SPEF)
+    read_spef $::env(TOP_SPEF)
+    foreach partition $partitions {
+        read_spef -path $partition $::env(CHAN_SPEF)
+    }
+    puts "parasitics extracted $::env(TOP_SPEF) $::env(CHAN_SPEF)"
+} else {
+    puts "parasitics none"
+}
+
+# CONSTRAINTS
+read_sdc $project_root/constraints/wfe/$mode.sdc
+
+# The top's functional constraints stop at the partition pins, where the
+# timer finds no endpoint for their reset bounds. Each copy takes the
+# partition's own crossing and reset exceptions, read from its functional
+# constraints under the copy's name, with its channel reset port renamed and
+# the input delays left to the top.
+if {$mode eq "func"} {
+    set channel [open $project_root/constraints/wfe_chan/func.sdc]
+    set text [read $channel]
+    close $channel
+    set start [string first "# RESETS" $text]
+    if {$start < 0} {
+        error "partition constraints: no RESETS section"
+    }
+    set lines [split [string range $text $start end] "\n"]
+    set exceptions [lsearch -all -inline -regexp -not $lines {^set_input_delay}]
+    foreach partition $partitions {
+        set index [string range $partition end end]
+        current_instance $partition
+        eval [string map [list {get_ports ch_rst_n} "get_ports ch_rst_n$index"] [join $exceptions "\n"]]
+        current_instance
+    }
+}
+
+if {[clocks_have_tree]} {
+    set_propagated_clock [all_clocks]
+    puts "clocks propagated"
+} else {
+    puts "clocks ideal"
+}
+
+# SLACK
+foreach side {max min} {
+    set worst [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $worst]} {
+        puts "slack $side none"
+        continue
+    }
+    set path_end [lindex $worst 0]
+    puts [format "slack %s %.1f %s %s" $side [sta::time_sta_ui [$path_end slack]] \
+        [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
+}
+report_checks -path_delay max -group_path_count 5 -digits 1
+report_checks -path_delay min -group_path_count 5 -digits 1
+puts "done"
