@@ -49,7 +49,7 @@ ci-flow: ci-chan-place
 ci-equiv: ci-chan-equiv
 
 # EARLY SIGN-OFF
-ci-early: ci-chan-place wfe-synth
+ci-early: ci-chan-place chan-abstract wfe-synth
 	$(SIGNOFF) run signoff/wfe_chan.toml --early build/wfe_chan/2_place.def -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe_chan-early
 	$(SIGNOFF) run signoff/wfe.toml --early build/wfe/synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe-early
 

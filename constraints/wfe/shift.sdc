@@ -36,9 +36,10 @@ set_input_delay {*}$scan_edge -min 0 $data_inputs
 set_output_delay {*}$scan_edge -max 4000 [all_outputs]
 set_output_delay {*}$scan_edge -min 0 [all_outputs]
 
-# The functional clock pins reach only the clock muxes, which case analysis
-# holds on scan_clk in this mode.
-set_input_delay {*}$scan_edge 0 [get_ports {core_clk cfg_clk ch_clk*}]
+# The functional clock pins reach only the clock muxes, which scan_mode holds
+# on scan_clk in this mode. Holding the pins low as well keeps the timer from
+# taking each mux as a clock gate on scan_clk.
+set_case_analysis 0 [get_ports {core_clk cfg_clk ch_clk*}]
 
 # RESETS
 set reset_inputs [get_ports {core_rst_n cfg_rst_n ch_rst_n*}]
