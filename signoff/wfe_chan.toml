@@ -54,6 +54,44 @@ model = ["rtl/lib/model/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/lib/model/fakeram7_64x256.sv"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_response.head_gray", "u_request_fifo.wptr_gray", "u_request_fifo.rptr_gray"]
+reason = "Gray pointers that step at most one code per source cycle, each bit into its own two-flop chain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_flush.flush_request", "u_flush.channel_flushed"]
+reason = "flush handshake levels, each held until the other side has answered through its own synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["release_count[3]"]
+reason = "channel-up level, the AND of the synchronized channel reset and the top bit of its release count, which cannot glitch"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_channel_reset.stage_second"]
+reason = "synchronized channel reset, which takes the channel-up level low at once when the channel is reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["ch_rst_n"]
+to = ["u_channel_reset.stage_first", "u_channel_reset.stage_second"]
+reason = "asynchronous assertion, release through the channel reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_first", "u_core_reset.stage_second"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.entries"]
+to = ["u_request_port.req_addr", "u_request_port.req_tag"]
+reason = "request FIFO words, read on ch_clk only once the synchronized write pointer shows them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

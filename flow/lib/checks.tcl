@@ -132,3 +132,15 @@ proc check_enable_tree {port} {
     puts "enable tree $port: [dict size $reached] scan flops, $buffers buffers, $depth levels, largest fanout $widest"
     fail_check enable_tree $findings
 }
+
+# ROUTER MARKERS
+# The router's own report of what it left; a missing report fails too.
+proc check_router_markers {report} {
+    if {![file exists $report]} {
+        error "check router_markers: no report at $report"
+    }
+    set channel [open $report]
+    set findings [lsearch -all -inline [split [read $channel] "\n"] {*violation*}]
+    close $channel
+    fail_check router_markers $findings
+}

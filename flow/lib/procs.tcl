@@ -35,6 +35,65 @@ proc read_libraries {corner} {
     }
 }
 
+# Each corner becomes a scene of the first mode read. Later modes get scenes
+# of their own from define_mode_scenes, before their constraints are read.
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    foreach corner $corners {
+        foreach liberty [corner_liberty $corner] {
+            read_liberty -corner $corner $liberty
+        }
+    }
+}
+
+proc define_mode_scenes {mode corners} {
+    set_mode $mode
+    foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [corner_liberty $corner]
+    }
+}
+
+# The first mode takes the scenes of the corners, and every later mode gets
+# its own. Once the tree is built, every clock is propagated.
+proc read_modes {modes corners} {
+    set first 1
+    foreach {mode sdc} $modes {
+        set known [lmap scene [get_scenes] {get_name $scene}]
+        if {!$first && "${mode}_[lindex $corners 0]" ni $known} {
+            define_mode_scenes $mode $corners
+        }
+        read_constraints $sdc $mode
+        set first 0
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        foreach {mode sdc} $modes {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
+    }
+}
+
+# HOOKS
+# A step that the layout tool runs better with commands of its own is taken
+# from the folder that LAYOUT_HOOKS names. The hook runs at global level with
+# the stage's variables. Without one the caller runs plain OpenROAD commands.
+proc run_hook {name} {
+    if {![info exists ::env(LAYOUT_HOOKS)]} {
+        return 0
+    }
+    set hook [file join $::env(LAYOUT_HOOKS) $name.tcl]
+    if {![file exists $hook]} {
+        return 0
+    }
+    puts "hook $name: $hook"
+    uplevel #0 [list source $hook]
+    return 1
+}
+
 # STAGES
 proc stage_file {name extension} {
     return $::build_dir/$name.$extension
@@ -54,10 +113,11 @@ proc save_stage {name} {
 # CONSTRAINTS
 # Every warning while the file is read is an error: an object query that
 # matches nothing, or an exception that covers no path, is caught here.
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
     set log $::build_dir/[file rootname [file tail $sdc]].read.log
+    set mode_option [expr {$mode eq "" ? {} : [list -mode $mode]}]
     log_begin $log
-    set failed [catch {read_sdc $sdc} message]
+    set failed [catch {read_sdc {*}$mode_option $sdc} message]
     log_end
     if {$failed} {
         error "constraints $sdc: $message"
@@ -65,9 +125,43 @@ proc read_constraints {sdc} {
     set channel [open $log]
     set warnings [lsearch -all -inline [split [read $channel] "\n"] {*WARNING*}]
     close $channel
+    # With several scenes a mode names its first one on every command, which
+    # says nothing about the constraints.
+    set warnings [lsearch -all -inline -not $warnings {*STA-1556*}]
     if {[llength $warnings]} {
         puts [join $warnings "\n"]
         error "constraints $sdc: [llength $warnings] warnings while reading"
+    }
+}
+
+# Every scene reads the file under its own name. A scene that is left out
+# keeps no wires at all, and its hold reads far too short.
+proc read_scene_parasitics {spef} {
+    foreach scene [get_scenes] {
+        read_spef -corner [get_name $scene] $spef
+    }
+}
+
+# ROUTING
+# An obstruction on one layer over the column of each macro's signal pins,
+# reaching the given width past it on either side.
+proc block_macro_pin_columns {layer_name width} {
+    set block [ord::get_db_block]
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set reach [expr {round($width * [$block getDbUnitsPerMicron])}]
+    foreach instance [$block getInsts] {
+        if {![[$instance getMaster] isBlock]} continue
+        set boxes {}
+        foreach iterm [$instance getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set box [$iterm getBBox]
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        set x0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+        set y0 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+        set x1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+        set y1 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+        odb::dbObstruction_create $block $layer [expr {$x0 - $reach}] $y0 [expr {$x1 + $reach}] $y1
     }
 }
 
@@ -138,4 +232,29 @@ proc report_stage_timing {name} {
         -fields {slew cap fanout} -digits 1 > $report/setup_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.txt
     check_setup -verbose > $report/check_setup.txt
+}
+
+# Worst and total negative slack, setup and hold, for each scene of each mode.
+proc report_scene_timing {name} {
+    set report $::build_dir/reports/$name
+    file mkdir $report
+    set lines [list [format "%-12s %12s %12s %12s %12s" scene "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+    foreach scene [get_scenes] {
+        set row [list [get_name $scene]]
+        foreach side {max min} {
+            set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
+            lappend row [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 0.0}]
+            set total 0.0
+            foreach path_end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 0] {
+                set total [expr {$total + [sta::time_sta_ui [$path_end slack]]}]
+            }
+            lappend row $total
+        }
+        lappend lines [format "%-12s %12.1f %12.1f %12.1f %12.1f" {*}$row]
+    }
+    set channel [open $report/scenes.txt w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
 }

@@ -6,6 +6,8 @@ set cell_lefs [list \
     $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
 
+set extraction_rules $platform_dir/rcx_patterns.rules
+
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054

@@ -12,6 +12,7 @@ source $project_root/flow/lib/settings.tcl
 source $project_root/flow/lib/procs.tcl
 source $project_root/flow/lib/checks.tcl
 source $project_root/flow/lib/scan.tcl
+source $project_root/flow/lib/clock.tcl
 source $project_root/flow/$block_name/setup.tcl
 
 file mkdir $build_dir/reports

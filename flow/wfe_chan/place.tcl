@@ -20,6 +20,10 @@ global_placement -timing_driven -density $place_density
 # pin is smaller than the buffer tree that repair would hang on one cell.
 repair_tie_fanout -separation 0.5 [join $tie_high_cell /]
 repair_tie_fanout -separation 0.5 [join $tie_low_cell /]
+
+# Every port gets a buffer of its own beside its pin, so that no port meets
+# logic directly. The last flop of a scan chain also feeds its own logic.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 global_connect

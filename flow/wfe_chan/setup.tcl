@@ -39,3 +39,33 @@ set scan_chains {
 }
 set scan_enable_port scan_en
 set synchronizer_first_stage {*.stage_first*}
+
+# TIMING SCENES
+set timing_corners {slow fast}
+set timing_modes [list func $func_sdc shift $project_root/constraints/wfe_chan/shift.sdc]
+
+# CLOCK TREE
+# Half the 80 ps that ch_clk may spread, which leaves the rest to routing.
+set clock_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# A macro clock pin loads 25 fF, on which a BUFx4f took 70 ps and put the
+# register files 40 ps behind their registers.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_offset 2.5
+
+# Sign-off has read hold at FF 2 to 4 ps under the flow's own figure.
+set hold_margin 10
+
+# DETAILED ROUTING
+set pin_guard_layer M5
+set pin_guard_width 0.012
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# FINAL VIEWS
+set physical_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+set image_width 1000
