@@ -146,6 +146,8 @@ JOBS = [
     Job("abort_first", 96, 8, 0x000A000, 0x1010),
     Job("abort_second", 30, 5, 0x000B000, 0x1011),
     Job("abort_third", 17, 11, 0x000C000, 0x1012),
+    Job("sweep", 48, 2, 0x000D000, 0x1050),
+    Job("recovery", 37, 3, 0x000E000, 0x1051),
 ]
 
 

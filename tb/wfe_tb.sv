@@ -42,7 +42,12 @@ module wfe_tb;
   localparam int SPREAD = 16;
   localparam real REQUIRED_GBPS = 194.56;
   localparam real WATCHDOG_NS = 25000.0;
+  localparam real LONG_WATCHDOG_NS = 150000.0;
   localparam int STATUS_STEPS = 12;
+  localparam int SWEEP_CYCLES = 256;            // merge zero sweep after every abort
+  localparam int RELEASE_MARGIN = 40;
+  localparam int DRAIN_LEFT = 4;                // held beats left when an offset sweep starts
+  localparam logic [31:0] CH_RESET3 = 32'h800;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_JOB = 1;
@@ -119,6 +124,7 @@ module wfe_tb;
   real         channel_latency [CHANNELS];
   logic        channel_random_ready [CHANNELS];
   logic        channel_hold [CHANNELS];
+  logic        channel_hold_response [CHANNELS];
   logic        channel_stray [CHANNELS];
   logic [31:0] random_seed;
   int          channel_mode;
@@ -143,6 +149,7 @@ module wfe_tb;
   logic [255:0] res_memory [128];
   string        case_name;
   string        job_name;
+  string        configured_case;                // case in ROWS, SLICE and WBASE
   int           case_rows;
   int           case_slice;
   logic [27:0]  case_wbase;
@@ -169,6 +176,10 @@ module wfe_tb;
   longint       read_edge;
   longint       start_edge;
   longint       last_result_edge;
+  longint       abort_edge;
+  longint       trigger_edge;
+  int           flush_distance;                 // drain trigger to READY seen
+  real          watchdog_ns;
   logic [31:0]  random_state;
 
   // DESIGN
@@ -299,6 +310,7 @@ module wfe_tb;
       .spread            (SPREAD),
       .random_ready      (channel_random_ready[channel]),
       .hold_ready        (channel_hold[channel]),
+      .hold_response     (channel_hold_response[channel]),
       .stray_after_reset (channel_stray[channel]),
       .random_seed       (random_seed),
       .mode              (channel_mode),
@@ -527,6 +539,7 @@ module wfe_tb;
     axil_write(REG_ROWS, case_rows);
     axil_write(REG_SLICE, case_slice);
     axil_write(REG_WBASE, {4'h0, case_wbase});
+    configured_case = case_name;
   endtask
 
   task automatic start_job(input logic configure = 1);
@@ -630,13 +643,16 @@ module wfe_tb;
     @(cfg_drive);
     core_rst_n = 1;
     cfg_rst_n = 1;
+    configured_case = "none";
     wait_ready("READY after the first reset");
   endtask
 
+  // Returns on a core drive point, where an AXI4-Lite access may start.
   task automatic release_channel(input int channel);
     @(posedge ch_clk[channel]);
     #(skew);
     ch_rst_n[channel] = 1;
+    @(core_drive);
   endtask
 
   // CORE-SIDE MONITOR
@@ -1032,6 +1048,11 @@ module wfe_tb;
 
     start_job();
     finish_job();
+    clear_events(EVENTS_DONE, "before the sweeps");
+
+    measure_flush_end();
+    sweep_channel_in_core_flush();
+    sweep_at_flush_end(1);
   endtask
 
   task automatic test_reset_cfg();
@@ -1045,6 +1066,7 @@ module wfe_tb;
     cfg_rst_n = 0;
     repeat (5) @(cfg_drive);
     cfg_rst_n = 1;
+    configured_case = "none";
     repeat (2) @(cfg_drive);
     expect_register(REG_ROWS, 32'hffff_ffff, 0, "ROWS read in the first cycle after the cfg reset");
     expect_register(REG_SLICE, 32'hffff_ffff, 0, "SLICE after the cfg reset");
@@ -1080,7 +1102,7 @@ module wfe_tb;
       expect_register(REG_STATUS, STATUS_IDLE | STATUS_FLUSH, STATUS_FLUSH | (STATUS_CH_UP & ~channel_bit), "STATUS while the channel is held in reset");
       channel_stray[channel] = 1;
       release_channel(channel);
-      wait_core(8);
+      wait_core(16);
       channel_stray[channel] = 0;
       wait_ready("READY after the channel reset");
       clear_events(EVENTS_ABORTED | channel_bit, "after the channel reset");
@@ -1099,6 +1121,9 @@ module wfe_tb;
     load_case("channel_second");
     start_job();
     finish_job();
+    clear_events(EVENTS_DONE, "before the sweeps");
+
+    sweep_channel_while_issuing();
   endtask
 
   // Channel 2 enters reset and its clock stops before the next edge, so its
@@ -1139,6 +1164,9 @@ module wfe_tb;
     load_case("stop_second");
     start_job();
     finish_job();
+    clear_events(EVENTS_DONE, "before the sweeps");
+
+    sweep_short_pulse();
   endtask
 
   task automatic test_abort();
@@ -1181,6 +1209,258 @@ module wfe_tb;
     load_case("abort_second");
     start_job();
     finish_job();
+    clear_events(EVENTS_DONE, "before the sweeps");
+
+    measure_flush_end();
+    sweep_double_abort();
+    sweep_channel_in_flush();
+    sweep_at_flush_end(0);
+  endtask
+
+  // FLUSH AND RESET SWEEPS
+
+  // Each sweep step runs a short job, writing the registers only when they
+  // hold another case, and stops it with traffic outstanding on every channel.
+  task automatic start_sweep_job(input int least_outstanding);
+    load_case("sweep");
+    res_policy = RES_HIGH;
+    start_job(configured_case != "sweep");
+    wait_traffic(least_outstanding, 0);
+  endtask
+
+  task automatic abort_sweep_job(input int held_channel);
+    stop_streams();
+    res_policy = RES_LOW;
+    if (held_channel >= 0) channel_hold_response[held_channel] = 1;
+    axil_write(REG_CTRL, CTRL_ABORT);
+    abort_edge = write_edge;
+  endtask
+
+  // The held beats of a channel land back to back once released, so its
+  // drain ends DRAIN_LEFT channel cycles after the trigger edge. That edge
+  // stands in for the partition's flush report, which the ports do not show.
+  task automatic drain_held(input int channel, input longint release_edge);
+    while (core_cycle < release_edge) @(core_drive);
+    channel_hold_response[channel] = 0;
+    for (int cycle = 0; cycle < JOB_TIMEOUT && outstanding[channel] > DRAIN_LEFT; cycle++) @(core_drive);
+    if (outstanding[channel] > DRAIN_LEFT) fail($sformatf("channel %0d still has %0d beats to answer", channel, outstanding[channel]));
+    trigger_edge = core_cycle;
+  endtask
+
+  function automatic longint due_cycles(input int channel);
+    return longint'((FAST_LATENCY + (SPREAD + 16) * channel_cycle[channel]) / period);
+  endfunction
+
+  task automatic wait_until(input longint target);
+    while (core_cycle < target) @(core_drive);
+  endtask
+
+  function automatic real sweep_phase(input int step);
+    return 0.2 + 0.15 * (step % 5);
+  endfunction
+
+  // Shortest legal pulse with the clock running: low across four edges.
+  task automatic pulse_channel(input int channel, input real phase);
+    @(core_drive);
+    #(phase * period);
+    ch_rst_n[channel] = 0;
+    repeat (3) @(posedge ch_clk[channel]);
+    release_channel(channel);
+  endtask
+
+  task automatic pulse_core(input real phase);
+    @(core_drive);
+    #(phase * period);
+    core_rst_n = 0;
+    wait_core(4);
+    @(cfg_drive);
+    core_rst_n = 1;
+    load_state = LOAD_CLOSED;
+  endtask
+
+  // Channel 3 is drained only after the merge sweep, so the end of the flush
+  // follows its drain by the handshake latency alone. One abort without a
+  // reset measures that distance, which sizes the offset sweeps.
+  task automatic measure_flush_end();
+    logic [31:0] data;
+    start_sweep_job(16);
+    abort_sweep_job(3);
+    drain_held(3, abort_edge + SWEEP_CYCLES + RELEASE_MARGIN);
+    flush_distance = -1;
+    for (int attempt = 0; attempt < POLL_LIMIT && flush_distance < 0; attempt++) begin
+      axil_read(REG_STATUS, data);
+      if ((data & (STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH)) == STATUS_IDLE) flush_distance = int'(read_edge - trigger_edge);
+    end
+    if (flush_distance < 0) fail("READY never rose after the held channel drained");
+    clear_events(EVENTS_ABORTED, "after the calibration abort");
+    $display("READY seen %0d core cycles after the drain trigger", flush_distance);
+  endtask
+
+  function automatic int last_drain_offset();
+    return flush_distance - 2 < 32 ? flush_distance - 2 : 32;
+  endfunction
+
+  task automatic finish_sweep(input string name);
+    load_case(name);
+    res_policy = RES_HIGH;
+    start_job();
+    finish_job();
+    clear_events(EVENTS_DONE, {name, ": after the job"});
+  endtask
+
+  // Partition 3 finishes its flush long before the sweep ends, and channel 3
+  // is reset around that moment while cmd_flush is still high.
+  task automatic sweep_channel_in_flush();
+    for (int offset = 4; offset <= last_drain_offset(); offset++) begin
+      start_sweep_job(12 + 4 * (offset % 4));
+      abort_sweep_job(3);
+      drain_held(3, abort_edge + due_cycles(3));
+      wait_until(trigger_edge + offset);
+      pulse_channel(3, sweep_phase(offset));
+      wait_ready($sformatf("READY after a channel reset %0d cycles into the drain", offset));
+      clear_events(EVENTS_ABORTED | CH_RESET3, "after a channel reset in the abort flush");
+    end
+    finish_sweep("recovery");
+  endtask
+
+  // The reset sweeps across the end of the flush: report, completion, the
+  // fall of cmd_flush and the resume phase.
+  task automatic sweep_at_flush_end(input logic core);
+    for (int offset = 8; offset <= flush_distance; offset++) begin
+      if (offset >= 24 && offset < flush_distance - 24) continue;
+      start_sweep_job(12 + 4 * (offset % 4));
+      abort_sweep_job(3);
+      drain_held(3, abort_edge + SWEEP_CYCLES + RELEASE_MARGIN);
+      wait_until(trigger_edge + offset);
+      if (core) begin
+        pulse_core(sweep_phase(offset));
+        wait_ready($sformatf("READY after a core reset %0d cycles after the drain trigger", offset));
+        clear_events(0, "after a core reset at the end of the abort flush");
+      end else begin
+        pulse_channel(3, sweep_phase(offset));
+        wait_ready($sformatf("READY after a channel reset %0d cycles after the drain trigger", offset));
+        clear_events(EVENTS_ABORTED | CH_RESET3, "after a channel reset at the end of the abort flush");
+      end
+    end
+    finish_sweep(core ? "core_second" : "recovery");
+  endtask
+
+  // A core reset flushes a running job, and channel 3 is reset around the
+  // moment its partition reports that flush done.
+  task automatic sweep_channel_in_core_flush();
+    for (int offset = 4; offset <= last_drain_offset(); offset++) begin
+      start_sweep_job(12 + 4 * (offset % 4));
+      stop_streams();
+      res_policy = RES_LOW;
+      channel_hold_response[3] = 1;
+      pulse_core(sweep_phase(offset));
+      drain_held(3, core_cycle + due_cycles(3));
+      wait_until(trigger_edge + offset);
+      pulse_channel(3, sweep_phase(offset + 2));
+      wait_ready($sformatf("READY after a channel reset %0d cycles into the core reset flush", offset));
+      clear_events(CH_RESET3, "after a channel reset in the core reset flush");
+    end
+    finish_sweep("recovery");
+  endtask
+
+  // The shortest legal channel 3 reset in the middle of a job, first with its
+  // clock running and then with the clock stopped for the whole pulse. The
+  // pulse starts at eight phases of the channel cycle.
+  task automatic sweep_short_pulse();
+    real phase;
+    for (int step = 0; step < 16; step++) begin
+      start_sweep_job(8 + 4 * (step % 8));
+      stop_streams();
+      res_policy = RES_LOW;
+      phase = skew + (step % 8) * (channel_cycle[3] - 2.0 * skew) / 8.0;
+      @(posedge ch_clk[3]);
+      #(phase);
+      ch_rst_n[3] = 0;
+      if (step < 8) begin
+        repeat (3) @(posedge ch_clk[3]);
+        release_channel(3);
+      end else begin
+        ch_run[3] = 0;
+        #(4.0 * channel_cycle[3]);
+        ch_rst_n[3] = 1;
+        #(channel_cycle[3]);
+        ch_run[3] = 1;
+        @(core_drive);
+      end
+      poll(REG_STATUS, STATUS_BUSY, 0, "BUSY after a short channel reset");
+      wait_ready($sformatf("READY after short channel reset %0d", step));
+      clear_events(EVENTS_ABORTED | CH_RESET3, "after a short channel reset");
+    end
+
+    start_sweep_job(16);
+    abort_sweep_job(-1);
+    wait_ready("READY after the abort behind the short resets");
+    clear_events(EVENTS_ABORTED, "after the abort behind the short resets");
+    finish_sweep("recovery");
+  endtask
+
+  // The second job starts as soon as READY is seen and is aborted within a
+  // few cycles. Some steps write ABORT twice in a row.
+  task automatic sweep_double_abort();
+    logic [31:0] data;
+    int          first_accepted;
+    for (int step = 0; step < 6; step++) begin
+      start_sweep_job(8);
+      abort_sweep_job(-1);
+      if (step % 3 == 2) axil_write(REG_CTRL, CTRL_ABORT);
+      wait_core(step);
+      wait_ready("READY after the first abort");
+      load_case("sweep");
+      res_policy = RES_HIGH;
+      start_job(0);
+      wait_core(2 * (step % 3));
+      abort_sweep_job(-1);
+      wait_ready($sformatf("READY after back-to-back abort %0d", step));
+      clear_events(EVENTS_ABORTED, "after back-to-back aborts");
+    end
+
+    // START is written blind across the end of the flush and followed by
+    // ABORT. The first accepted START must come from inside the sweep, which
+    // places the second flush request in the first cycle the top allows.
+    first_accepted = -1;
+    for (int offset = flush_distance - 14; offset <= flush_distance - 2; offset++) begin
+      start_sweep_job(12);
+      abort_sweep_job(3);
+      drain_held(3, abort_edge + SWEEP_CYCLES + RELEASE_MARGIN);
+      wait_until(trigger_edge + offset);
+      load_case("sweep");
+      res_policy = RES_HIGH;
+      start_job(0);
+      abort_sweep_job(-1);
+      wait_ready($sformatf("READY after START %0d cycles after the drain trigger and ABORT", offset));
+      axil_read(REG_EVENTS, data);
+      if (!data[2] && first_accepted < 0) first_accepted = offset;
+      clear_events(data[2] ? EVENTS_ABORTED | EVENTS_REJECTED : EVENTS_ABORTED, "after START and ABORT at the end of a flush");
+    end
+    if (first_accepted <= flush_distance - 14) fail("the START sweep did not span the end of the flush");
+    $display("first START accepted %0d core cycles after the drain trigger", first_accepted);
+    finish_sweep("recovery");
+  endtask
+
+  // Channel 3 is reset from the START write on, through the load phase and
+  // the first commands of the streaming phase. The next job's requests are
+  // checked from row 0, so a command that outlives the reset shows there.
+  task automatic sweep_channel_while_issuing();
+    int offset;
+    for (int step = 0; step < 27; step++) begin
+      offset = step < 24 ? 2 * step : 64 + 32 * (step - 24);
+      load_case("sweep");
+      res_policy = RES_HIGH;
+      start_job(configured_case != "sweep");
+      wait_until(start_edge + offset);
+      stop_streams();
+      res_policy = RES_LOW;
+      pulse_channel(3, sweep_phase(step));
+      poll(REG_STATUS, STATUS_BUSY, 0, "BUSY after a channel reset while issuing");
+      wait_ready($sformatf("READY after a channel reset %0d cycles after START", offset));
+      clear_events(EVENTS_ABORTED | CH_RESET3, "after a channel reset while issuing");
+    end
+    finish_sweep("recovery");
   endtask
 
   // RUN SELECTION
@@ -1190,6 +1470,10 @@ module wfe_tb;
     if (!$value$plusargs("period_ns=%f", period)) period = 1.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    case (test_name)
+      "abort", "reset_core", "reset_channel", "clock_stop": watchdog_ns = LONG_WATCHDOG_NS;
+      default: watchdog_ns = WATCHDOG_NS;
+    endcase
     skew = 0.1 * period;
     random_seed = seed;
     random_state = seed * 32'h9e37_79b1 | 32'h1;
@@ -1217,6 +1501,7 @@ module wfe_tb;
       channel_latency[channel] = FAST_LATENCY;
       channel_random_ready[channel] = 0;
       channel_hold[channel] = 0;
+      channel_hold_response[channel] = 0;
       channel_stray[channel] = 0;
     end
     channel_mode = MODE_IDLE;
@@ -1232,6 +1517,7 @@ module wfe_tb;
     act_gaps = 0;
     job_loaded = 0;
     job_name = "none";
+    configured_case = "none";
     load_state = LOAD_CLOSED;
     res_count = 0;
     res_taken = 0;
@@ -1266,7 +1552,7 @@ module wfe_tb;
 
   initial begin
     wait (setup_done);
-    #(WATCHDOG_NS * period);
+    #(watchdog_ns * period);
     fail("watchdog expired");
   end
 

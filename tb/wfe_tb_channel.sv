@@ -18,6 +18,7 @@ module wfe_tb_channel (
   input  int           spread,           // younger beats that may overtake one beat
   input  logic         random_ready,
   input  logic         hold_ready,
+  input  logic         hold_response,    // due beats wait until it falls
   input  logic         stray_after_reset,
   input  logic [31:0]  random_seed,
   input  int           mode,
@@ -92,7 +93,7 @@ module wfe_tb_channel (
     random_state = 0;
     held = 0;
     reset_edges = 0;
-    release_edges = 3;
+    release_edges = 11;
     presented = 0;
     valid_before = 0;
     ready_before = 0;
@@ -220,6 +221,11 @@ module wfe_tb_channel (
     real  limit;
     limit = $realtime - skew + cycle;
     choice = -1;
+    if (hold_response) begin
+      rsp_valid = 0;
+      presented = 0;
+      return;
+    end
     for (int entry = 0; entry < pending.size() && entry < SCAN_LIMIT; entry++) begin
       if (pending[entry].due <= limit && (choice < 0 || pending[entry].due < pending[choice].due)) begin
         choice = entry;
@@ -279,11 +285,11 @@ module wfe_tb_channel (
         if (landing) land(answered);
         answer();
 
-        // The channel side leaves its reset two edges after the release, so
-        // this beat lands in its first normal cycle. No request is
-        // outstanding, and the beat must be dropped.
-        if (release_edges < 3) release_edges++;
-        if (release_edges == 2 && stray_after_reset && !rsp_valid) begin
+        // The channel side leaves its reset on the tenth edge after the
+        // release, so this beat lands in its first normal cycle. No request
+        // is outstanding, and the beat must be dropped.
+        if (release_edges < 11) release_edges++;
+        if (release_edges == 10 && stray_after_reset && !rsp_valid) begin
           rsp_valid = 1;
           rsp_tag = 0;
           rsp_data = {8{32'hdead_beef}};
