@@ -81,3 +81,13 @@ estimates. A record follows for each run that decided something.
      - n/a
      - n/a
      - reorder 38,796,416 states in 105 s, merge 28,278 states (68938f7)
+   * - R6
+     - wfe_chan
+     - routed, GDS, layout sign-off
+     - func SS +56.0, shift SS +645.3
+     - 0
+     - +9.3 (func FF)
+     - 0
+     - 0
+     - 54.3%
+     - 16,038 placed cells, IR 0.37%, 43.4 mW at TT on the workload (c8c8f6f)
