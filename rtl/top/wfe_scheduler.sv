@@ -188,7 +188,8 @@ module wfe_scheduler (
       status_ready <= (state_next == IDLE) & (&stat_up);
       channel_up   <= stat_up;
 
-      // channel reset during a flush
+      // A stat_idle seen around a channel's fall may predate it, so a fall during a flush is
+      // followed by one more complete handshake with a rise of cmd_flush after the fall.
       if ((state == FLUSH_EXIT) & (state_next == FLUSH)) begin
         flush_again <= 1'b0;
       end else if (((state == FLUSH) | (state == FLUSH_EXIT)) & (|channel_fall)) begin
@@ -223,7 +224,9 @@ module wfe_scheduler (
         window[p] <= WINDOW;
       end
     end else begin
-      cmd_valid <= dispatch;
+      // A command decided in the cycle of an abort would reach its partition with cmd_flush
+      // already high, so it is not sent. The counts it moved are reset by the flush and START.
+      cmd_valid <= abort_job ? '0 : dispatch;
       for (int p = 0; p < 8; p++) begin
 
         // command credits
@@ -300,5 +303,19 @@ module wfe_scheduler (
       end
     end
   end
+
+  // CHECKS
+  // These see stat_idle as the scheduler does, one stage late for the far partitions.
+  assert property (@(posedge clk) disable iff (!reset_n)
+    $rose(cmd_flush) |-> $past(none_idle))
+    else $error("cmd_flush raised while a stat_idle was high");
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    $fell(cmd_flush) |-> $past(all_idle))
+    else $error("cmd_flush dropped before every stat_idle rose");
+
+  assert property (@(posedge clk) disable iff (!reset_n)
+    !(cmd_flush && (|cmd_valid)))
+    else $error("command sent with cmd_flush high");
 
 endmodule
