@@ -298,3 +298,13 @@ time to see ``stat_up`` low and for its dropped flush request to reach the
 channel side before the channel side leaves reset. ``stat_up`` rises within
 three core cycles after that, and the request port stays quiet until the
 first flush.
+
+Partitions 4 to 7 stand behind one retiming stage, so they see ``cmd_flush``
+and commands one core cycle later than partitions 0 to 3, and the top sees
+their ``stat_idle`` and ``stat_up`` one cycle later. A command still on its
+way when ``stat_up`` falls is dropped by the partition without a credit. A
+channel reset during a flush costs one more complete flush, sweep included,
+and no command is sent in the cycle in which the top decides an abort. A
+core reset counts as the top's own rise of ``cmd_flush`` for a channel that
+falls during it, because the partition's copy of ``cmd_flush`` stays low
+until the partition's core reset is released.
