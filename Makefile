@@ -8,6 +8,12 @@ export FLOW_HOME
 
 .DEFAULT_GOAL := help
 
+# CONTENT TIMES
+# Unchanged sources keep the time at which their content was first seen, so a
+# new checkout over a kept build folder redoes only the stages whose inputs
+# changed in content.
+CONTENT_TIMES := $(shell mkdir -p build && python3 scripts/content_times.py build/content-times.json)
+
 include tools/tools.mk
 include flow/wfe_chan.mk
 include tools/equiv.mk
