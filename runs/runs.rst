@@ -91,3 +91,13 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.3%
      - 16,038 placed cells, IR 0.37%, 43.4 mW at TT on the workload (c8c8f6f)
+   * - R7
+     - wfe_chan
+     - whole sign-off: PASS
+     - func SS +56.0
+     - 0
+     - +9.3 (func FF)
+     - 0
+     - 0
+     - 54.3%
+     - every check passed, figures recorded in runs/signoff.csv (2910d01)
