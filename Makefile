@@ -65,3 +65,30 @@ ci-floorplan: ci-chan-place check-floorplan-case
 		--lef $(KIT_LEFS) $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeram7_64x256.lef \
 		--settings flow/lib/settings.tcl flow/wfe_chan/setup.tcl \
 		--limits signoff/wfe_chan.limits.toml
+
+# SIGN-OFF
+# Every level from its sources to GDS, then each level's sign-off and the
+# project's own checks on the final layouts. It runs outside CI. Every step
+# runs even after one fails, and the target fails if any did.
+SIGNOFF_STEPS := \
+	"$(SIGNOFF) run signoff/wfe_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/wfe_chan" \
+	"$(SIGNOFF) run signoff/wfe.toml -j $(SIGNOFF_CORES) --out build/signoff/wfe" \
+	"$(MAKE) --no-print-directory check-reset" \
+	"$(MAKE) --no-print-directory check-scan SCAN_CHAN_DB=$(PROJECT_ROOT)/build/wfe_chan/final.odb SCAN_TOP_DB=$(PROJECT_ROOT)/build/wfe/final.odb" \
+	"$(MAKE) --no-print-directory check-gray" \
+	"$(MAKE) --no-print-directory check-clocks" \
+	"$(MAKE) --no-print-directory check-vt" \
+	"$(MAKE) --no-print-directory check-flat" \
+	"$(MAKE) --no-print-directory top-check-floorplan"
+
+.PHONY: signoff layouts
+
+layouts: chan-final chan-views top-final
+
+signoff: layouts
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; \
+	exit $$failed
