@@ -148,6 +148,7 @@ JOBS = [
     Job("abort_third", 17, 11, 0x000C000, 0x1012),
     Job("sweep", 48, 2, 0x000D000, 0x1050),
     Job("recovery", 37, 3, 0x000E000, 0x1051),
+    Job("merge_stall", 32, 16, 0x000F000, 0x1052),
 ]
 
 

@@ -48,6 +48,12 @@ module wfe_tb;
   localparam int RELEASE_MARGIN = 40;
   localparam int DRAIN_LEFT = 4;                // held beats left when an offset sweep starts
   localparam logic [31:0] CH_RESET3 = 32'h800;
+  localparam int PACKER_STOP_ROWS = 10;         // merge selects only below this
+  localparam int MERGE_QUEUE = 4;
+  localparam int REORDER_SLOTS = 128;
+  localparam int LATE_EVERY = 113;
+  localparam int STRAY_EVERY = 5;
+  localparam int RELEASE_EDGES = 10;            // channel side leaves reset on this edge
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_JOB = 1;
@@ -73,6 +79,8 @@ module wfe_tb;
   logic        ch_clk [CHANNELS];
   logic        ch_strobe [CHANNELS];
   logic        ch_run [CHANNELS];
+  logic        core_run;
+  logic        shift_clocking;                  // scan_clk paces the AXI4-Lite driver
   logic        core_rst_n;
   logic        cfg_rst_n;
   logic        ch_rst_n [CHANNELS];
@@ -126,6 +134,8 @@ module wfe_tb;
   logic        channel_hold [CHANNELS];
   logic        channel_hold_response [CHANNELS];
   logic        channel_stray [CHANNELS];
+  int          channel_late_every [CHANNELS];
+  int          channel_stray_every [CHANNELS];
   logic [31:0] random_seed;
   int          channel_mode;
   int          job_number;
@@ -312,6 +322,8 @@ module wfe_tb;
       .hold_ready        (channel_hold[channel]),
       .hold_response     (channel_hold_response[channel]),
       .stray_after_reset (channel_stray[channel]),
+      .late_every        (channel_late_every[channel]),
+      .stray_every       (channel_stray_every[channel]),
       .random_seed       (random_seed),
       .mode              (channel_mode),
       .job_number        (job_number),
@@ -367,25 +379,42 @@ module wfe_tb;
     wait (setup_done);
     #(period - skew);
     forever begin
-      core_cycle++;
-      ->core_sample;
-      if (core_cycle % 2 == 0) ->cfg_sample;
-      #(skew);
-      core_clk = 1;
-      cfg_clk = core_cycle % 2 == 0;
-      #(skew);
-      ->core_drive;
-      if (core_cycle % 2 == 0) ->cfg_drive;
-      #(period / 2.0 - skew);
-      core_clk = 0;
-      #(period / 2.0 - skew);
+      if (!core_run) begin
+        #(period);
+      end else begin
+        core_cycle++;
+        ->core_sample;
+        if (core_cycle % 2 == 0) ->cfg_sample;
+        #(skew);
+        core_clk = 1;
+        cfg_clk = core_cycle % 2 == 0;
+        #(skew);
+        ->core_drive;
+        if (core_cycle % 2 == 0) ->cfg_drive;
+        #(period / 2.0 - skew);
+        core_clk = 0;
+        #(period / 2.0 - skew);
+      end
     end
   end
 
+  // In shift mode the cfg sample and drive points follow scan_clk
   initial begin
+    real next_edge;
     scan_clk = 0;
     wait (setup_done);
-    forever #(5.0 * period) scan_clk = ~scan_clk;
+    next_edge = 5.0 * period;
+    forever begin
+      #(next_edge - skew - $realtime);
+      if (!scan_clk && shift_clocking) ->cfg_sample;
+      #(next_edge - $realtime);
+      scan_clk = ~scan_clk;
+      if (scan_clk && shift_clocking) begin
+        #(skew);
+        ->cfg_drive;
+      end
+      next_edge += 5.0 * period;
+    end
   end
 
   // UTILITIES
@@ -572,9 +601,21 @@ module wfe_tb;
     channel_mode = MODE_FREE;
   endtask
 
+  // Once FLUSH is seen, it must read high on every poll until READY
   task automatic wait_ready(input string what);
-    poll(REG_STATUS, STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH, STATUS_IDLE, what);
-    if (load_state == LOAD_UNKNOWN) load_state = LOAD_CLOSED;
+    logic [31:0] data;
+    logic        flush_seen;
+    flush_seen = 0;
+    for (int attempt = 0; attempt < POLL_LIMIT; attempt++) begin
+      axil_read(REG_STATUS, data);
+      if ((data & (STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH)) == STATUS_IDLE) begin
+        if (load_state == LOAD_UNKNOWN) load_state = LOAD_CLOSED;
+        return;
+      end
+      if (flush_seen && (data & (STATUS_READY | STATUS_FLUSH)) == 0) fail($sformatf("%s: STATUS reads %h, FLUSH fell before READY rose", what, data));
+      if ((data & STATUS_FLUSH) != 0) flush_seen = 1;
+    end
+    fail($sformatf("%s: register %h still reads %h, waiting for %h under mask %h", what, REG_STATUS, data, STATUS_IDLE, STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH));
   endtask
 
   task automatic wait_traffic(input int least_outstanding, input int least_results);
@@ -897,6 +938,28 @@ module wfe_tb;
     clear_events(EVENTS_DONE | EVENTS_REJECTED, "after the job");
     expect_register(REG_ROWS, 32'hffff_ffff, 5, "ROWS written while busy");
     expect_register(REG_SLICE, 32'hffff_ffff, 2, "SLICE written while busy");
+
+    check_shift_mode();
+  endtask
+
+  // In shift mode every register runs on scan_clk. The functional clocks
+  // stop low first, so that switching the clock muxes makes no edge.
+  task automatic check_shift_mode();
+    @(cfg_drive);
+    wait_core(1);
+    core_run = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) ch_run[channel] = 0;
+    @(negedge scan_clk);
+    scan_mode = 1;
+    shift_clocking = 1;
+    axil_write(REG_ROWS, 32'h0000_0000);
+    axil_write(REG_SLICE, 32'h0000_0003);
+    expect_register(REG_ROWS, 32'hffff_ffff, 0, "ROWS in shift mode");
+    expect_register(REG_SLICE, 32'hffff_ffff, 3, "SLICE in shift mode");
+    axil_write(REG_CTRL, CTRL_START);
+    repeat (4) @(cfg_drive);
+    clear_events(EVENTS_REJECTED, "START with ROWS zero in shift mode");
+    expect_register(REG_STATUS, STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH, STATUS_IDLE, "STATUS in shift mode");
   endtask
 
   // Each step moves the last result transfer by one core cycle against an
@@ -977,11 +1040,42 @@ module wfe_tb;
     if (!res_valid) fail("no result beat offered while results were held");
     res_policy = RES_RANDOM;
     finish_job();
+
+    check_merge_stall();
   endtask
 
+  // With results held the merge stops once the packer holds 10 rows. Every
+  // partition then fills its merge queue, reads all but the last beat of
+  // the next row and keeps all reorder slots requested. Channel 0 is the
+  // slowest, so its partition stops at exactly that bound.
+  task automatic check_merge_stall();
+    int least;
+    load_case("merge_stall");
+    res_policy = RES_LOW;
+    channel_random_ready[0] = 1;
+    start_job();
+    wait_quiet(400);
+    least = (PACKER_STOP_ROWS + MERGE_QUEUE + 1) * job_slice - 1 + REORDER_SLOTS;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      $display("with results held, channel %0d stopped after %0d beats", channel, beats_requested[channel]);
+      if (beats_requested[channel] < least) fail($sformatf("%s: channel %0d stopped after %0d beats, fewer than %0d", job_name, channel, beats_requested[channel], least));
+    end
+    channel_random_ready[0] = 0;
+    res_policy = RES_RANDOM;
+    finish_job();
+  endtask
+
+  // Besides random readies, some beats come 200 cycles late, long enough
+  // for the reorder memory to fill behind them and for the slots read just
+  // before them to be requested and answered again. Copies of answered
+  // beats with other data follow some answers.
   task automatic test_handshake();
     int drops;
-    for (int channel = 0; channel < CHANNELS; channel++) channel_random_ready[channel] = 1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_random_ready[channel] = 1;
+      channel_late_every[channel] = LATE_EVERY;
+      channel_stray_every[channel] = STRAY_EVERY;
+    end
     res_policy = RES_RANDOM;
     act_gaps = 1;
     reset_all();
@@ -1167,6 +1261,27 @@ module wfe_tb;
     clear_events(EVENTS_DONE, "before the sweeps");
 
     sweep_short_pulse();
+    stop_before_reset_end(0);
+    stop_before_reset_end(7);
+  endtask
+
+  // With the clock stopped after the ninth edge, the channel is still in reset
+  task automatic stop_before_reset_end(input int channel);
+    logic [31:0] channel_bit;
+    channel_bit = 32'h100 << channel;
+    @(core_drive);
+    #(0.3 * period);
+    ch_rst_n[channel] = 0;
+    repeat (4) @(posedge ch_clk[channel]);
+    #(skew);
+    ch_rst_n[channel] = 1;
+    repeat (RELEASE_EDGES - 1) @(posedge ch_clk[channel]);
+    ch_run[channel] = 0;
+    wait_core(40);
+    expect_register(REG_STATUS, STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH, STATUS_FLUSH | (STATUS_CH_UP & ~channel_bit), $sformatf("STATUS with channel %0d stopped before its reset ends", channel));
+    ch_run[channel] = 1;
+    wait_ready($sformatf("READY after channel %0d restarts", channel));
+    clear_events(channel_bit, "after the stopped channel reset");
   endtask
 
   task automatic test_abort();
@@ -1503,7 +1618,11 @@ module wfe_tb;
       channel_hold[channel] = 0;
       channel_hold_response[channel] = 0;
       channel_stray[channel] = 0;
+      channel_late_every[channel] = 0;
+      channel_stray_every[channel] = 0;
     end
+    core_run = 1;
+    shift_clocking = 0;
     channel_mode = MODE_IDLE;
     job_number = 0;
     job_rows = 0;

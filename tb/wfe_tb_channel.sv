@@ -20,6 +20,8 @@ module wfe_tb_channel (
   input  logic         hold_ready,
   input  logic         hold_response,    // due beats wait until it falls
   input  logic         stray_after_reset,
+  input  int           late_every,       // every Nth request answered LATE_CYCLES late
+  input  int           stray_every,      // one beat in N sent twice, the copy inverted
   input  logic [31:0]  random_seed,
   input  int           mode,
   input  int           job_number,
@@ -43,6 +45,8 @@ module wfe_tb_channel (
   localparam int MODE_JOB = 1;
   localparam int ROW_LIMIT = 2048;
   localparam int SCAN_LIMIT = 17;
+  localparam int LATE_CYCLES = 200;
+  localparam int COPY_CYCLES = 2;               // copy follows its beat by this many cycles
 
   typedef struct {
     logic [27:0] address;
@@ -73,6 +77,12 @@ module wfe_tb_channel (
   logic [6:0]  taken_tag;
   request_t    incoming;
   request_t    answered;
+  int          accepted;
+  int          answers;
+  logic        copy_due;
+  int          copy_wait;
+  logic [6:0]  copy_tag;
+  logic [255:0] copy_data;
 
   initial begin
     req_ready = 0;
@@ -97,6 +107,9 @@ module wfe_tb_channel (
     presented = 0;
     valid_before = 0;
     ready_before = 0;
+    accepted = 0;
+    answers = 0;
+    copy_due = 0;
     foreach (tag_busy[tag]) tag_busy[tag] = 0;
   end
 
@@ -161,6 +174,7 @@ module wfe_tb_channel (
     presented = 0;
     req_ready = 0;
     held = 0;
+    copy_due = 0;
   endtask
 
   // Requests of a job must follow the rows in order. A pad repeats the last
@@ -196,6 +210,8 @@ module wfe_tb_channel (
     if (spread > 0 && next_random() % 4 == 0) begin
       incoming.due += cycle * (1 + next_random() % spread);
     end
+    accepted++;
+    if (late_every > 0 && accepted % late_every == 0) incoming.due += cycle * LATE_CYCLES;
     pending.push_back(incoming);
     tag_busy[tag] = 1;
     outstanding = pending.size();
@@ -213,27 +229,54 @@ module wfe_tb_channel (
     end
   endtask
 
+  // A copy of an answered beat has no request outstanding and must be
+  // dropped. It is not sent while a request with its tag is on the port,
+  // because a beat landing as its request is taken answers that request.
+  // The copy lands two cycles after its beat, once the landing has been
+  // taken in full.
+  task automatic send_copy();
+    copy_due = 0;
+    rsp_valid = 1;
+    rsp_tag = copy_tag;
+    rsp_data = ~copy_data;
+    presented = 0;
+  endtask
+
   // Answer the earliest due beat. A beat due later by up to spread cycles
   // lets younger beats overtake it, and requests arrive at most one a cycle,
-  // so only the first entries can be the earliest.
+  // so only the first entries can be the earliest. Late beats widen that.
   task automatic answer();
     int   choice;
+    int   scan_limit;
     real  limit;
     limit = $realtime - skew + cycle;
     choice = -1;
+    scan_limit = late_every > 0 ? 128 : SCAN_LIMIT;
     if (hold_response) begin
       rsp_valid = 0;
       presented = 0;
       return;
     end
-    for (int entry = 0; entry < pending.size() && entry < SCAN_LIMIT; entry++) begin
+    if (copy_due) begin
+      copy_wait--;
+      if (copy_wait == 0) begin
+        if (!tag_busy[copy_tag] && !(req_valid && req_tag == copy_tag)) begin
+          send_copy();
+          return;
+        end
+        copy_due = 0;
+      end
+    end
+    for (int entry = 0; entry < pending.size() && entry < scan_limit; entry++) begin
       if (pending[entry].due <= limit && (choice < 0 || pending[entry].due < pending[choice].due)) begin
         choice = entry;
       end
     end
+    // Data is left meaningless while valid is low
     if (choice < 0) begin
       rsp_valid = 0;
       presented = 0;
+      if (stray_every > 0) rsp_data = ~weight_beat(answered.seed, 4'(index), answered.address);
       return;
     end
     answered = pending[choice];
@@ -244,6 +287,14 @@ module wfe_tb_channel (
     presented = 1;
     rsp_tag = answered.tag;
     rsp_data = weight_beat(answered.seed, 4'(index), answered.address);
+    answers++;
+    // The copied tag residue moves on every 128 answers, so every tag is copied
+    if (stray_every > 0 && !copy_due && answered.tag % stray_every == (answers / 128) % stray_every) begin
+      copy_due = 1;
+      copy_wait = COPY_CYCLES;
+      copy_tag = answered.tag;
+      copy_data = rsp_data;
+    end
   endtask
 
   // CYCLE
