@@ -1,4 +1,4 @@
-include = "signoff/wfe.limits.toml"
+include = ["signoff/wfe.limits.toml", "signoff/wfe_power_sources.toml"]
 design = "designs/wfe.json"
 patience = 4
 

@@ -94,10 +94,14 @@ set_output_delay {*}$cfg_edge -min 0 [get_ports scan_out[17]]
 set_case_analysis 0 [get_ports scan_clk]
 
 # RESETS
-set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
-set_input_delay {*}$cfg_edge 0 [get_ports cfg_rst_n]
+# A reset input is launched by no register, so its delay counts from the
+# port edge of its clock. Counted from the mean register arrival it would
+# put the whole clock tree into the bounds below, which leave clock latency
+# out.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
 foreach channel {0 1 2 3 4 5 6 7} {
-    set_input_delay {*}[at_mean_arrival ch_clk$channel] 0 [get_ports ch_rst_n$channel]
+    set_input_delay -clock ch_clk$channel 0 [get_ports ch_rst_n$channel]
 }
 
 # Each reset input is asserted asynchronously and released through a

@@ -42,8 +42,10 @@ set_output_delay {*}$scan_edge -min 0 [all_outputs]
 set_case_analysis 0 [get_ports {core_clk cfg_clk ch_clk*}]
 
 # RESETS
+# As in the functional mode, the reset inputs count from the clock's port
+# edge, so that the bounds below take in the wire and not the clock tree.
 set reset_inputs [get_ports {core_rst_n cfg_rst_n ch_rst_n*}]
-set_input_delay {*}$scan_edge 0 $reset_inputs
+set_input_delay -clock scan_clk 0 $reset_inputs
 
 # The reset inputs stay asynchronous in this mode, and only the wire into
 # each two-flop synchronizer, the top's own or a partition's, is bounded.

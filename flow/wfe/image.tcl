@@ -10,6 +10,7 @@ set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$b
 set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 5000}]
 read_def $image_def
 
-# The supply nets hide the cells, and the picture shows cells and pins only.
+# The supply nets and the fill hide the cells, and the picture shows cells,
+# pins and signal wires only.
 save_image -width $image_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-    $image_file
+    -display_option {{Instances/Physical/Fill cell} false} $image_file

@@ -18,6 +18,9 @@ stitch_scan_chains $scan_chains $synchronizer_first_stage [expr {20 * $row_heigh
 global_placement -timing_driven -density $place_density
 
 # REPAIR
+# Every port gets a buffer of its own beside its pin, so that no port meets
+# logic directly. Ports under case analysis keep their plain nets.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

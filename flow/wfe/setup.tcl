@@ -22,7 +22,7 @@ set partition_end_gap 5.0
 set partition_south_gap 4.0
 set strip_height 40.0
 set core_margin 1.08
-set die_size {}
+set die_size {992.088 258.12}
 
 # Partitions keep 2 um of the rows clear at their sides and 1 um above and
 # below. With 2 um below, the row cutter dropped the three rows left in the
@@ -86,4 +86,38 @@ set scan_chains {
     {cfg_clk scan_in[17] scan_out[17]}
 }
 set scan_enable_port scan_en
+set scan_clock_port scan_clk
 set synchronizer_first_stage {*.stage_first*}
+
+# TIMING SCENES
+set timing_corners {slow fast}
+set timing_modes [list func $func_sdc shift $project_root/constraints/wfe/shift.sdc]
+
+# CLOCK TREE
+# The core clock trunk runs along the strip on M6 and M7, so the tree is
+# estimated with M6's resistance.
+set clock_layer M6
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 40
+
+# cfg_clk's tree is delayed to core_clk's by a chain of the tree's own
+# smallest buffer, which scales with the tree between corners.
+set clock_balance_buffer BUFx4f_ASAP7_75t_L
+
+# The merge banks' clock pins hang on the register tree, as in the partition.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set macro_clock_offset 2.5
+
+# With no register of its own at the top, a channel clock's input delays
+# count from its port edge, while the partition's registers take the edge
+# some 160 ps later at SS. Every response input then needs hold buffers, far
+# beyond the repair's default share of new buffers.
+set hold_margin 10
+set hold_buffer_percent 60
+
+# FILL
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# FINAL VIEWS
+set physical_cells {TAPCELL_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -36,32 +36,38 @@ if {$::env(TOP_SPEF) ne "" && $::env(CHAN_SPEF) ne ""} {
 }
 
 # CONSTRAINTS
+# The port budgets count from the mean register arrival only when the
+# constraints are read with the tree built, so once a tree is found they are
+# read again.
 read_sdc $project_root/constraints/wfe/$mode.sdc
-
-# The top's functional constraints stop at the partition pins, where the
-# timer finds no endpoint for their reset bounds. Each copy takes the
-# partition's own crossing and reset exceptions, read from its functional
-# constraints under the copy's name, with its channel reset port renamed and
-# the input delays left to the top.
-if {$mode eq "func"} {
-    set channel [open $project_root/constraints/wfe_chan/func.sdc]
-    set text [read $channel]
-    close $channel
-    set start [string first "# RESETS" $text]
-    if {$start < 0} {
-        error "partition constraints: no RESETS section"
-    }
-    set lines [split [string range $text $start end] "\n"]
-    set exceptions [lsearch -all -inline -regexp -not $lines {^set_input_delay}]
-    foreach partition $partitions {
-        set index [string range $partition end end]
-        current_instance $partition
-        eval [string map [list {get_ports ch_rst_n} "get_ports ch_rst_n$index"] [join $exceptions "\n"]]
-        current_instance
-    }
+set tree_built [clocks_have_tree]
+if {$tree_built} {
+    set ::clock_tree_built 1
+    read_sdc $project_root/constraints/wfe/$mode.sdc
 }
 
-if {[clocks_have_tree]} {
+# The top's constraints stop at the partition pins, where the timer finds no
+# endpoint for their reset bounds. Each copy takes the partition's own
+# exceptions from the RESETS section of the same mode's constraints onward,
+# under the copy's name, with its channel reset port renamed and the input
+# delays left to the top.
+set channel [open $project_root/constraints/wfe_chan/$mode.sdc]
+set text [read $channel]
+close $channel
+set start [string first "# RESETS" $text]
+if {$start < 0} {
+    error "partition constraints: no RESETS section"
+}
+set lines [split [string range $text $start end] "\n"]
+set exceptions [lsearch -all -inline -regexp -not $lines {^set_input_delay}]
+foreach partition $partitions {
+    set index [string range $partition end end]
+    current_instance $partition
+    eval [string map [list {get_ports ch_rst_n} "get_ports ch_rst_n$index"] [join $exceptions "\n"]]
+    current_instance
+}
+
+if {$tree_built} {
     set_propagated_clock [all_clocks]
     puts "clocks propagated"
 } else {

@@ -1,0 +1,128 @@
+source $::env(PROJECT_ROOT)/flow/lib/start.tcl
+source $flow_dir/clocks.tcl
+
+read_corner_libraries $timing_corners
+open_stage 2_place
+read_modes $timing_modes $timing_corners
+set_layout_rc
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
+
+# MERGE BANK CLOCK PINS
+# Both banks are taken off the core clock net while the tree is built, so
+# that the tree builder does not put them on a macro tree of their own.
+set block [ord::get_db_block]
+set bank_clocks {}
+foreach instance [$block getInsts] {
+    if {[[$instance getMaster] getName] ne $merge_bank_master} continue
+    foreach iterm [$instance getITerms] {
+        if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_name [[$iterm getMTerm] getName]
+        set pin [get_pins -of_objects [get_cells [$instance getName]] -filter "name == $pin_name"]
+        if {![get_property $pin is_clock]} continue
+        lappend bank_clocks [list [$instance getName] $pin_name core_clk]
+        $iterm disconnect
+    }
+}
+puts "merge bank clocks: [llength $bank_clocks] pins taken off the core clock net"
+
+# CLOCK TREE
+# Trees grow below the core and cfg clock muxes and from the scan clock pin
+# to every mux. Each channel clock drives its partition's pin from its mux
+# beside the pin and needs no tree.
+set clock_tree_nets {}
+foreach port {core_clk cfg_clk} {
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend clock_tree_nets [[$output getNet] getName]
+            }
+        }
+    }
+}
+lappend clock_tree_nets [[[$block findBTerm $scan_clock_port] getNet] getName]
+if {![run_hook clock_tree]} {
+    clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clk_nets $clock_tree_nets
+}
+attach_macro_clocks $bank_clocks $macro_clock_buffer $macro_clock_offset
+
+# CLOCK BALANCE
+# cfg_clk has a short tree of its own in the short leg, and its registers
+# exchange data with core_clk's as synchronous paths. A chain of buffers
+# under its mux delays the tree to the middle of core_clk's window across
+# both levels at SS.
+set ::clock_tree_built 1
+read_modes $timing_modes $timing_corners
+estimate_parasitics -placement
+set_mode func
+
+set core_middle [window_middle core_clk slow 1]
+set cfg_mux [clock_mux cfg_clk]
+delay_chain [get_name [get_nets -of_objects [mux_output $cfg_mux]]] {} $cfg_mux $core_middle \
+    {window_middle cfg_clk slow} $clock_balance_buffer cfg_clk_delay
+
+# In shift mode both clock pins of a partition take scan_clk, the core pin at
+# the end of the core tree and the channel pin straight from its mux, well
+# ahead of the core pin. The partition was closed in shift mode with both pins
+# on one net, and its crossings have no exceptions there, so each channel
+# mux gets its scan clock through a chain that brings the channel pin to the
+# arrival at the core pin. The functional clocks do not pass these chains.
+set_mode shift
+foreach channel {0 1 2 3 4 5 6 7} {
+    set mux [clock_mux ch_clk$channel]
+    set scan_pins {}
+    set scan_net ""
+    foreach iterm [$mux getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [clock_ports [$iterm getNet]] ne $scan_clock_port} {
+            continue
+        }
+        # The tree builder may feed the mux's two scan inputs from two leaves.
+        # Both go on the first one's net, so that one chain serves them.
+        if {$scan_net eq ""} {
+            set scan_net [$iterm getNet]
+        } elseif {[$iterm getNet] ne $scan_net} {
+            set old_net [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $scan_net
+            release_clock_leaf $old_net
+        }
+        lappend scan_pins [get_pins [$mux getName]/[[$iterm getMTerm] getName]]
+    }
+    set partition [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [mux_output $mux]] \
+        -filter "direction == input"]]
+    set core_pin [get_pins [get_full_name $partition]/core_clk]
+    set channel_pin [get_pins [get_full_name $partition]/ch_clk]
+    delay_chain {} $scan_pins $mux [pin_arrival $core_pin shift_slow] \
+        [list pin_arrival $channel_pin shift_slow] $clock_balance_buffer scan_clk_delay$channel
+}
+array unset ::scan_clock_cache
+
+# PROPAGATED CLOCKS
+# The port budgets follow the tree as the chains left it, so both modes are
+# read again.
+read_modes $timing_modes $timing_corners
+estimate_parasitics -placement
+report_clock_tree 3_cts
+report_clock_levels 3_cts
+
+# REPAIR
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_connect
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# REPORTS AND CHECKS
+estimate_parasitics -placement
+report_clock_tree 3_cts
+report_clock_levels 3_cts
+report_stage_timing 3_cts
+report_scene_timing 3_cts
+check_constraint_coverage
+check_macro_placement
+check_supply_pins
+save_stage 3_cts

@@ -1,0 +1,30 @@
+source $::env(PROJECT_ROOT)/flow/lib/start.tcl
+source $flow_dir/clocks.tcl
+
+read_corner_libraries $timing_corners
+open_stage 4_route
+
+# FINAL VIEWS
+# Written before extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells $physical_cells $build_dir/final.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/final.spef
+
+# The modes are timed once as placed before they are read with the built
+# tree, as in routing.
+read_modes $timing_modes $timing_corners
+report_worst_slack -max
+set ::clock_tree_built 1
+read_modes $timing_modes $timing_corners
+read_scene_parasitics $build_dir/final.spef
+
+# REPORTS AND CHECKS
+report_clock_tree 5_final
+report_clock_levels 5_final
+report_stage_timing 5_final
+report_scene_timing 5_final
+report_design_area
+check_constraint_coverage
