@@ -34,8 +34,8 @@ what is missing.
        scheduler waits for it. (Merge)
      - sign-off ``gatesim`` from all ones and random starts, ``abort``, the
        merge model
-     - open: ``abort`` (R4) and the merge model (M1) pass, gate simulation
-       not run yet
+     - passes: ``abort`` (R4), the merge model (M1) and sign-off ``gatesim``
+       at both levels from all ones and random starts (R7, R8)
    * - DR-2
      - PC0 at 80 ns has about 64 requests in its controller when
        ``core_rst_n`` pulses, and a channel side reset with the core would let
@@ -76,8 +76,8 @@ what is missing.
        (Floorplan)
      - floorplan rule check (utilization) on the placed partition in CI,
        placement of both levels, sign-off ``placement``
-     - open: the rule check (CI) and placement (R5, 52.4%) pass, sign-off
-       ``placement`` and the routed area are still to come
+     - passes: the rule check (CI), and sign-off ``placement`` on the routed
+       partition at 54.3% (R7)
    * - DR-5
      - A one-cycle done pulse at the core edge at 1,000 ns is high until
        1,001 ns, ``cfg_clk`` samples it at 1,000 ns (old value) and 1,002 ns
@@ -123,8 +123,8 @@ what is missing.
        changes the value. (Verification)
      - ``workload``, and a planted fault that releases on the seventh arrival
        under sign-off ``faults``
-     - open: ``workload`` passes (R4), the planted fault is not configured
-       yet
+     - open: ``workload`` passes (R4) and the planted fault is configured
+       under ``faults``, whose first whole run (R8) had not reported
    * - DR-9
      - With ``req_ready`` registered, request B shown in cycle 5, when the
        controller drops ready, is taken as accepted on the cycle-4 copy, so
@@ -146,7 +146,8 @@ what is missing.
        wire's RC, split 300 ps top and 300 ps partition. (Floorplan, Timing
        budgets)
      - own insertion and skew script on the routed hierarchy
-     - open: the script is not written and no routed hierarchy exists yet
+     - open: the script is written and measures the routed partition
+       (R6), but has not yet run on the routed top
    * - DR-11
      - With clock and reset pins on the north edge, ``ch_clk0`` would run
        about 320 um to PC0's south edge through its mux, close to the 350 ps
@@ -157,8 +158,9 @@ what is missing.
        N's south-edge pin group. (Floorplan)
      - floorplan rule check (pin sides) on the placed top, own ``ch_clk``
        insertion script
-     - open: the pin-side check runs in CI on the partition only, and the
-       ``ch_clk`` script is not written
+     - open: the pin-side check passes on both placed levels (R5), and
+       ``ch_clk`` reads 93 to 129 ps in the partition (R6), but the script has
+       not yet run from the top's pins on the routed top
    * - DR-12
      - A partition's own drop is about 0.2%, while the top grid at the
        partitions' power density (about 3 W/mm2) reads 1.5 to 2.4% with spread
@@ -168,5 +170,5 @@ what is missing.
      - 0.5% for the partition and 2.5% for the top, with each bump given as
        source points along the straps under its pad. (Layers and power)
      - sign-off ``ir`` at both levels
-     - open: sign-off ``ir`` not run. The top reads 1.40% after placement
-       (R5, estimate).
+     - open: the partition passes at 0.37% (R7), the top fails at 3.84%
+       against 2.5% (R8) and is listed as pending

@@ -101,3 +101,13 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.3%
      - every check passed, figures recorded in runs/signoff.csv (2910d01)
+   * - R8
+     - wfe
+     - routed, GDS, whole sign-off (partial)
+     - core +6.8, cfg +178.2, ch +20.6
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - n/a
+     - IR 3.77% fails; ports, crossings and allowances open (working tree after 2910d01)

@@ -7,34 +7,44 @@ partial sums and returns INT32 row results. Eight hardened channel partitions
 (`wfe_chan`) sit in one row under the top (`wfe`), in ASAP7 at a 1.0 GHz core
 clock, with 42 SRAM macros.
 
-![Placed top level](runs/wfe_layout.png)
+![Routed top level](runs/wfe_layout.png)
 
-The picture is the placed top (run R5): the eight partitions along the south
-edge, the top strip above them and the short leg at the west end, with the
-notch for the network router cut out of the north-east.
+The picture is the routed top (run R8): the eight partitions along the south
+edge of the L, the top strip above them with its buses, the merge banks and
+stream logic in the short leg at the west, and the notch for the network
+router cut out of the north-east.
 
-**The design is not signed off.** Both levels are synthesized and placed and
-the RTL testbench passes; clock trees, routing, GDS and the whole sign-off run
-are still to come.
+**The block is not signed off.** The partition passes its whole sign-off
+(`SIGNOFF PASS wfe_chan`, run R7). The top is routed with timing met at every
+corner, but its first whole sign-off run (R8) failed on static IR drop, port
+buffers, unlisted crossings and two structure lists; those items stand in
+`signoff/pending` with their figures and causes.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Weight throughput, workload run | at least 194.56 GB/s | 201.1 GB/s | R4, ef45dc1 |
-| core_clk period, SS, placed | 1.0 ns | WNS +30.1 ps partition, +99.8 ps top (ideal clocks) | R5, 97755fc |
-| ch_clk period, SS, placed | 1.25 ns | WNS +362.3 ps partition, +311.0 ps top | R5, 97755fc |
-| cfg_clk period, SS, placed | 2.0 ns | WNS +609.2 ps | R5, 97755fc |
-| Partition utilization | 54% | 52.4% placed | R5, 97755fc |
-| Plain channels between partitions | at most 12 um | 10.0 um | R5, 97755fc |
-| Static IR drop, top | at most 2.5% | 1.40% after placement (estimate) | R5, 97755fc |
-| Cells, partition | about 24,000 (estimate) | 13,060 synthesized at LANES = 32 | R5, 97755fc |
-| Cells, top | about 14,000 (estimate) | 12,580 synthesized | R5, 97755fc |
-| Clock insertion and skew, Gray pointer skew, SLVT share | see doc/plan.rst | not measured yet | |
-| Setup and hold at SS and FF, both modes, routed | no negative slack | not run yet | |
+| Weight throughput, workload run | at least 194.56 GB/s | 201.1 GB/s | R4, R7 |
+| Setup, partition, SS, routed | no negative slack | +56.0 ps (func), +645 ps (shift) | R7, 2910d01 |
+| Hold, partition, SS to FF | no negative slack | +9.3 ps (func FF) | R7, 2910d01 |
+| Setup and hold, top, all corners and modes | no negative slack | slack check passes, 42 of 42 items | R8 |
+| ch_clk insertion and skew in a partition | 350 ps, 80 ps | 93 to 129 ps, 28 ps (SS) | R6 |
+| core_clk insertion and skew, partition alone | about 300 ps planned | 110 to 149 ps, 30 ps (SS) | R6 |
+| core_clk and cfg_clk across both levels | 600 ps, 100 ps | not yet measured on the routed top | R8 open |
+| Gray pointers, source to first stage | 800 ps, skew 100 ps, SS and FF | 211.5 ps, 63.8 ps (SS); 104.3 ps, 31.2 ps (FF) | R6, check-gray |
+| SLVT share of cells | at most 32% | 5.5% of the block (5.7% partition) | R6, check-vt |
+| Partition utilization | 54% | 54.3% routed | R7 |
+| Plain channels between partitions | at most 12 um | 10.0 um | R5 |
+| Static IR drop, partition | 0.5% share | 0.36% VDD, 0.37% VSS | R7 |
+| Static IR drop, top | 2.5% share | 3.77% VDD, 3.84% VSS (fails) | R8 |
+| Cells, partition | about 24,000 (estimate) | 13,055 synthesized, 16,038 placed | R7 |
+| Cells, top | about 14,000 (estimate) | 12,580 synthesized | R5 |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 (partition) | R7 |
 
-Figures that involve the SRAM macros rest on their typical-only views and are
-estimates. The run table and the record of each run are in `runs/`.
+Figures that involve the SRAM macros rest on their typical-only views and on
+the per-macro power estimates, so they are estimates. The partition's routed
+timing is the sign-off's own; the top is timed with the partition's Liberty
+views, not flat. The run table and the record of each run are in `runs/`.
 
 ## Using it
 
@@ -46,28 +56,34 @@ from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design and bench at both levels, the partition through placement, the equivalence proof, the early sign-off of both levels and the floorplan rules |
+| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition through placement, the equivalence proof, the early sign-off of both levels and the floorplan rules |
+| `make signoff` | every level from its sources to GDS, both whole sign-off runs and the own checks (outside CI) |
 | `make bench` | every testbench run in the simulator |
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
-| `make chan-place`, `make top-place` | each level through placement |
+| `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure |
 
 ## Layout of the repository
 
 - `rtl/` the RTL (`chan/`, `top/`, and `lib/` with wrappers and macro models)
-- `tb/` the testbench, `model/` the reference and Murphi models, `tests/` their data
+- `tb/` the testbench, `model/` the reference and Murphi models, `tests/` their data and the own checks' benches
 - `constraints/` the SDC of both levels in `func` and `shift` modes
 - `flow/` the layout scripts by level, `tools/` everything tool-specific
-- `signoff/` the sign-off configurations, `designs/` the design descriptions
+- `signoff/` the sign-off configurations and the open items, `designs/` the design descriptions
+- `scripts/` the floorplan rule check and the own timing checks
 - `doc/` the specification, the interface specification and the review table
-- `runs/` the run table, run records and the layout picture
+- `runs/` the run table, run records, report excerpts and the layout picture
 
 ## Open items
 
-- Clock trees, routing, GDS and the partition's routed views are not done, so
-  no routed timing, IR, DRC or LVS figure exists yet.
-- Mutants and coverage are being brought into CI; scan shift simulation, the
-  four-state reset check, flat timing and the Gray pointer figures are not yet
-  written.
+- The top's static IR drop is 3.8% against its 2.5% share, at the far
+  partitions (R8). The M8/M9 mesh and bump plan need rework.
+- The top's ports need buffers (37 ports meet logic directly), its crossings
+  need listing, and the constant and unread AXI4-Lite bits need their
+  allowances. The clock insertion and skew across both levels and the flat
+  timing have not yet run on the routed top.
+- Two surviving mutants have no short test: JOB_CYCLES saturation after 2^32
+  cycles, and one cycle of release timing in a reset synchronizer's first
+  stage, which the ports cannot show.
 - The block is about 117,000 synthesized cells against the plan's 206,000:
   32 lanes is the top of the accepted range, and the design is not padded.
