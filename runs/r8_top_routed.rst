@@ -22,8 +22,9 @@ hold (all)           +10.0        0
 
 The first whole sign-off run of the top (lines kept in
 ``runs/excerpts/r8_wfe_signoff.txt``) passed bench, coverage, mutants,
-gate simulation, equivalence, the RTL check, placement, grid, macros,
-routing-related DRC and LVS, power and slack (42 of 42 items). It failed on:
+gate simulation, equivalence, the RTL check, placement, grid, macros, DRC
+and LVS, power, slack (42 of 42 items), clocks, sdc, constrained and
+exceptions. It failed on:
 
 - ``ir``: 3.77% on VDD and 3.84% on VSS against the top's 2.5% share, worst at
   the partitions farthest from the short leg. The placement-stage estimate had
@@ -36,8 +37,8 @@ routing-related DRC and LVS, power and slack (42 of 42 items). It failed on:
 - ``structure``: the AXI4-Lite response codes, tied to OKAY, and the unused
   address and data bits need their allowances.
 
-The timing checks of the whole run were still running when this record was
-written, so the top's clock and constraint checks, ``levels``, ``goals`` and
-``faults`` are not reported here. The own checks across the hierarchy
+The run's ``routing``, ``levels``, ``goals``, ``faults`` and ``record``
+checks were still running when this record was written, so they are not
+reported here. The own checks across the hierarchy
 (``check-clocks``, ``check-flat``) have not run on the routed top. Each open
 item stands in ``signoff/pending``.

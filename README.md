@@ -27,7 +27,7 @@ buffers, unlisted crossings and two structure lists; those items stand in
 | Weight throughput, workload run | at least 194.56 GB/s | 201.1 GB/s | R4, R7 |
 | Setup, partition, SS, routed | no negative slack | +56.0 ps (func), +645 ps (shift) | R7, 2910d01 |
 | Hold, partition, SS to FF | no negative slack | +9.3 ps (func FF) | R7, 2910d01 |
-| Setup and hold, top, all corners and modes | no negative slack | slack check passes, 42 of 42 items | R8 |
+| Setup and hold, top, all corners and modes | no negative slack | slack passes (42 of 42 items), clocks passes | R8 |
 | ch_clk insertion and skew in a partition | 350 ps, 80 ps | 93 to 129 ps, 28 ps (SS) | R6 |
 | core_clk insertion and skew, partition alone | about 300 ps planned | 110 to 149 ps, 30 ps (SS) | R6 |
 | core_clk and cfg_clk across both levels | 600 ps, 100 ps | not yet measured on the routed top | R8 open |
