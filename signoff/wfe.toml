@@ -49,6 +49,16 @@ lef = "build/wfe_chan/abstract/wfe_chan.lef"
 gds = "build/wfe_chan/final.gds"
 lib = { slow = "build/wfe_chan/abstract/wfe_chan_SS.lib", typical = "build/wfe_chan/abstract/wfe_chan_TT.lib", fast = "build/wfe_chan/abstract/wfe_chan_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every register port response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]"]
+reason = "the registers are 32-bit words at word addresses, and no writable field reaches above bit 27"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
