@@ -35,7 +35,8 @@ exceptions. It failed on:
 - ``crossings``: the top's resets, the partitions' reset pins and the
   synchronous cfg_clk and core_clk paths are not yet listed.
 - ``structure``: the AXI4-Lite response codes, tied to OKAY, and the unused
-  address and data bits need their allowances.
+  address and data bits were not listed. With both lists in the top's
+  configuration the structure check passes on the same database.
 
 The run's ``routing``, ``levels``, ``goals``, ``faults`` and ``record``
 checks were still running when this record was written, so they are not

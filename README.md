@@ -17,8 +17,8 @@ router cut out of the north-east.
 **The block is not signed off.** The partition passes its whole sign-off
 (`SIGNOFF PASS wfe_chan`, run R7). The top is routed with timing met at every
 corner, but its first whole sign-off run (R8) failed on static IR drop, port
-buffers, unlisted crossings and two structure lists; those items stand in
-`signoff/pending` with their figures and causes.
+buffers and unlisted crossings; those items stand in `signoff/pending` with
+their figures and causes.
 
 ## Targets and results
 
@@ -78,10 +78,9 @@ from Debian.
 
 - The top's static IR drop is 3.8% against its 2.5% share, at the far
   partitions (R8). The M8/M9 mesh and bump plan need rework.
-- The top's ports need buffers (37 ports meet logic directly), its crossings
-  need listing, and the constant and unread AXI4-Lite bits need their
-  allowances. The clock insertion and skew across both levels and the flat
-  timing have not yet run on the routed top.
+- The top's ports need buffers (37 ports meet logic directly) and its
+  crossings need listing. The clock insertion and skew across both levels
+  and the flat timing have not yet run on the routed top.
 - Two surviving mutants have no short test: JOB_CYCLES saturation after 2^32
   cycles, and one cycle of release timing in a reset synchronizer's first
   stage, which the ports cannot show.
