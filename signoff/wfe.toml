@@ -2,6 +2,10 @@ include = ["signoff/wfe.limits.toml", "signoff/wfe_power_sources.toml"]
 design = "designs/wfe.json"
 patience = 4
 
+# cfg_clk is core_clk divided by two outside the block, with rising edges
+# aligned at the ports, and the constraints time the two as synchronous.
+related_clocks = [["core_clk", "cfg_clk"]]
+
 [files]
 synth = "build/wfe/synth.v"
 def = "build/wfe/final.def"
@@ -48,6 +52,30 @@ name = "wfe_chan"
 lef = "build/wfe_chan/abstract/wfe_chan.lef"
 gds = "build/wfe_chan/final.gds"
 lib = { slow = "build/wfe_chan/abstract/wfe_chan_SS.lib", typical = "build/wfe_chan/abstract/wfe_chan_TT.lib", fast = "build/wfe_chan/abstract/wfe_chan_FF.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first", "u_core_reset_sync.stage_second"]
+reason = "asynchronous assertion, release through the top's core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.stage_first", "u_cfg_reset_sync.stage_second"]
+reason = "asynchronous assertion, release through the top's cfg reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_chan*.core_rst_n"]
+reason = "raw core reset into each partition, which releases it through its own core reset synchronizer, checked by the partition's sign-off"
+
+[[crossing]]
+scheme = "other"
+from = ["ch_rst_n*"]
+to = ["u_chan*.ch_rst_n"]
+reason = "raw channel reset into its partition, which releases it through its own channel reset synchronizer, checked by the partition's sign-off"
 
 [[allow]]
 what = "constant_output"
