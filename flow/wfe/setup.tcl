@@ -58,7 +58,12 @@ set bump_pad 16.0
 set bump_points 3
 set mesh_pitch 8.0
 set mesh_width 1.6
-set strap_pitch 10.8
+
+# Sign-off feeds each partition's current into the middle of each of its M6
+# supply pins, so the drop along those pins to the nearest M7 strap decides
+# the block's drop. M7 straps every 2.7 um for each rail keep that path
+# short. At 10.8 um the partitions' supply dropped 3.8%.
+set strap_pitch 2.7
 set strap_width 0.544
 
 # M5 straps at the partition's own pitch carry the rails' current, which is
