@@ -1,7 +1,16 @@
+import os
 import re
 import sys
 
 import pya
+
+# KLayout ends with status 0 after sys.exit, even with a message, so a
+# failure leaves through os._exit.
+def fail(message):
+    sys.stderr.write(message + "\n")
+    sys.stderr.flush()
+    os._exit(1)
+
 
 # ARGUMENTS
 # Given with -rd: def_file, gds_file, top, technology, lefs and cell_gds
@@ -24,7 +33,7 @@ layout = pya.Layout()
 layout.read(def_file, options)
 design = layout.cell(top)
 if design is None:
-    sys.exit(f"stream: no cell {top} in {def_file}")
+    fail(f"stream: no cell {top} in {def_file}")
 
 # CELL LAYOUTS
 # The LEF views are emptied, and the kit's GDS fills each cell of that name.
@@ -44,7 +53,7 @@ for cell in streamed.each_cell():
     if cell.is_empty() and not empty_allowed.match(cell.name):
         missing.append(cell.name)
 if missing:
-    sys.exit(f"stream: {len(missing)} cells have no layout: {' '.join(sorted(missing)[:20])}")
+    fail(f"stream: {len(missing)} cells have no layout: {' '.join(sorted(missing)[:20])}")
 
 streamed.write(gds_file)
 print(f"stream: {gds_file} with {streamed.cells()} cells")
