@@ -56,7 +56,7 @@ model = ["rtl/lib/model/fakeram7_64x256.sv"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_response.head_gray", "u_request_fifo.wptr_gray", "u_request_fifo.rptr_gray"]
+from = ["u_response.head_even_gray", "u_response.head_odd_gray", "u_request_fifo.wptr_gray", "u_request_fifo.rptr_gray"]
 reason = "Gray pointers that step at most one code per source cycle, each bit into its own two-flop chain"
 
 [[crossing]]

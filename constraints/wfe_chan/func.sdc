@@ -85,11 +85,13 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync ;# asynch
 # of 800 ps replaces the unrelated-clock check and keeps the bits of a Gray
 # pointer within one cycle of each other, and hold has no meaning across it.
 
-# Reorder head, channel to core (Gray)
-set head_source [get_cells -hierarchical u_response.head_gray*]
-set head_first [get_cells -hierarchical u_reorder_read.u_head_sync.stage_first*]
-set_max_delay 800 -ignore_clock_latency -from $head_source -to $head_first ;# Gray pointer
-set_false_path -hold -from $head_source -to $head_first ;# Gray pointer
+# Reorder heads over the even and the odd slots, channel to core (Gray)
+foreach parity {even odd} {
+    set head_source [get_cells -hierarchical u_response.head_${parity}_gray*]
+    set head_first [get_cells -hierarchical u_reorder_read.u_head_${parity}_sync.stage_first*]
+    set_max_delay 800 -ignore_clock_latency -from $head_source -to $head_first ;# Gray pointer
+    set_false_path -hold -from $head_source -to $head_first ;# Gray pointer
+}
 
 # Request FIFO write pointer, core to channel (Gray)
 set write_pointer_source [get_cells -hierarchical u_request_fifo.wptr_gray*]

@@ -111,7 +111,6 @@ module wfe_chan #(
   logic [34:0] fifo_push_data;
   logic        flag_write;
   logic [6:0]  flag_slot;
-  logic        flag_pad;
   logic        flag_last;
 
   wfe_chan_request_generator u_request_generator (
@@ -129,7 +128,6 @@ module wfe_chan #(
     .fifo_data    (fifo_push_data),
     .flag_write   (flag_write),
     .flag_slot    (flag_slot),
-    .flag_pad     (flag_pad),
     .flag_last    (flag_last)
   );
 
@@ -170,7 +168,8 @@ module wfe_chan #(
   logic         ram_write_enable;
   logic [6:0]   ram_write_address;
   logic [255:0] ram_write_data;
-  logic [6:0]   head_gray;
+  logic [6:0]   head_even_gray;
+  logic [6:0]   head_odd_gray;
 
   wfe_chan_response u_response (
     .ch_clk            (ch_clk),
@@ -186,7 +185,8 @@ module wfe_chan #(
     .ram_write_enable  (ram_write_enable),
     .ram_write_address (ram_write_address),
     .ram_write_data    (ram_write_data),
-    .head_gray         (head_gray)
+    .head_even_gray    (head_even_gray),
+    .head_odd_gray     (head_odd_gray)
   );
 
   // REORDER MEMORY
@@ -222,10 +222,10 @@ module wfe_chan #(
     .core_reset_n          (core_reset_n),
     .core_running          (core_running),
     .core_clear            (core_clear),
-    .head_gray             (head_gray),
+    .head_even_gray        (head_even_gray),
+    .head_odd_gray         (head_odd_gray),
     .flag_write            (flag_write),
     .flag_slot             (flag_slot),
-    .flag_pad              (flag_pad),
     .flag_last             (flag_last),
     .psum_credit_available (psum_credit_available),
     .psum_credit_take      (psum_credit_take),

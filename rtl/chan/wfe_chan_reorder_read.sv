@@ -7,11 +7,11 @@ module wfe_chan_reorder_read #(
   input  logic       core_running,
   input  logic       core_clear,
 
-  input  logic [6:0] head_gray,
+  input  logic [6:0] head_even_gray,
+  input  logic [6:0] head_odd_gray,
 
   input  logic       flag_write,
   input  logic [6:0] flag_slot,
-  input  logic       flag_pad,
   input  logic       flag_last,
 
   input  logic       psum_credit_available,
@@ -29,28 +29,32 @@ module wfe_chan_reorder_read #(
   output logic       data_last
 );
 
-  // HEAD SYNCHRONIZER
-  logic [6:0] head_sync;
-  logic [6:0] head_pairs;
-  logic [7:0] head_slot;
+  // HEAD SYNCHRONIZERS
+  logic [6:0] head_even_sync;
+  logic [6:0] head_odd_sync;
+  logic [6:0] head_even;
+  logic [6:0] head_odd;
 
-  wfe_sync #(.WIDTH(7)) u_head_sync (
+  wfe_sync #(.WIDTH(7)) u_head_even_sync (
     .clk (core_clk),
-    .d   (head_gray),
-    .q   (head_sync)
+    .d   (head_even_gray),
+    .q   (head_even_sync)
+  );
+
+  wfe_sync #(.WIDTH(7)) u_head_odd_sync (
+    .clk (core_clk),
+    .d   (head_odd_gray),
+    .q   (head_odd_sync)
   );
 
   always_comb begin
     for (int bit_index = 0; bit_index < 7; bit_index++) begin
-      head_pairs[bit_index] = ^(head_sync >> bit_index);
+      head_even[bit_index] = ^(head_even_sync >> bit_index);
+      head_odd[bit_index] = ^(head_odd_sync >> bit_index);
     end
   end
 
-  assign head_slot = {head_pairs, 1'b0};
-
   // SLOT FLAGS
-  // A pad only ever closes a pair, so pads are kept for odd slots alone.
-  logic [63:0]  pad_flags;
   logic [127:0] last_flags;
 
   always_ff @(posedge core_clk) begin
@@ -59,29 +63,19 @@ module wfe_chan_reorder_read #(
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (flag_write && flag_slot[0]) begin
-      pad_flags[flag_slot[6:1]] <= flag_pad;
-    end
-  end
-
   // READ DECISION
   logic       slot_available;
-  logic       partner_pad;
   logic       slot_last;
   logic       spacing_ready;
   logic       credit_stall;
   logic       read_go;
-  logic [7:0] read_step;
+  logic [6:0] head_passed;
   logic [5:0] row_beat;          // activation address of the next beat
 
-  // The head moves in whole pairs, so an even slot's partner is always
-  // shown with it. A pad partner is passed in the same read, which keeps a
-  // pad from costing the next beat a cycle.
-  assign slot_available = (head_slot != read_pointer);
-  assign partner_pad = !read_pointer[0] && pad_flags[read_pointer[6:1]];
+  // Slots are read in order, each once the head of its parity has passed it
+  assign head_passed = read_pointer[0] ? head_odd : head_even;
+  assign slot_available = (head_passed != read_pointer[7:1]);
   assign slot_last = last_flags[read_pointer[6:0]];
-  assign read_step = partner_pad ? 8'd2 : 8'd1;
 
   // The last beat of a row reserves its partial-sum credit here, so the
   // pipeline behind the read never has to stall.
@@ -96,7 +90,7 @@ module wfe_chan_reorder_read #(
     if (core_clear) begin
       read_pointer <= '0;
     end else if (read_go) begin
-      read_pointer <= read_pointer + read_step;
+      read_pointer <= read_pointer + 8'd1;
     end
   end
 
@@ -148,14 +142,13 @@ module wfe_chan_reorder_read #(
   end
 
   // LATENCY CHECK
-  // A beat is used at the later of ready + 10 ns and the previous use plus
-  // one beat time, with ready taken when both slots of its pair and every
-  // older slot have landed. After a pair closed by a pad the step is two
-  // core cycles, because the head passes one pair per channel cycle. The
-  // head moves two channel cycles after the landing, the synchronizer shows
-  // it within three core edges (one lost to a sample in the setup window),
-  // and the read decision, macro read and operand register add three more,
-  // 8.5 ns in all. The check holds the core half of that chain.
+  // A beat must be used within three channel cycles and six core cycles of
+  // the cycle in which it and every older beat have landed. The channel side
+  // passes it with its head two channel edges after the landing, or one edge
+  // after the previous slot. The synchronizer shows the head within three
+  // core edges (one lost to a sample in the setup window), and the read
+  // decision, macro read and operand register add three more, 9.75 ns in
+  // all. This check holds the core half, the head check the channel half.
   assert property (@(posedge core_clk) disable iff (!core_reset_n)
     !core_running || !slot_available || !spacing_ready || credit_stall || read_go)
     else $error("reader idle with a slot shown");

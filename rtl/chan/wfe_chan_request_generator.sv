@@ -17,7 +17,6 @@ module wfe_chan_request_generator (
 
   output logic        flag_write,
   output logic [6:0]  flag_slot,
-  output logic        flag_pad,
   output logic        flag_last
 );
 
@@ -91,7 +90,7 @@ module wfe_chan_request_generator (
 
   // BURST COUNTERS
   logic        burst_started;
-  logic [27:0] address_counter;   // next beat, or the last beat after a burst
+  logic [27:0] address_counter;   // next beat of the burst
   logic [6:0]  beats_remaining;
   logic [27:0] beat_address;
   logic [6:0]  beats_left;
@@ -106,17 +105,11 @@ module wfe_chan_request_generator (
   logic       slots_free;
   logic       issue_allowed;
   logic       issue_beat;
-  logic       issue_pad;
 
   // Fewer than 128 slots are allocated and not yet read
   assign slots_free = (alloc_pointer != {~read_pointer[7], read_pointer[6:0]});
   assign issue_allowed = core_running && slots_free && !fifo_full;
-
-  // A burst that ends on an even slot leaves its pair open. Without a
-  // queued burst to fill it, a pad request repeats the last address so that
-  // the head can pass the pair.
   assign issue_beat = issue_allowed && head_valid;
-  assign issue_pad = issue_allowed && !head_valid && alloc_pointer[0];
   assign queue_pop = issue_beat && beat_last;
 
   always_ff @(posedge core_clk) begin
@@ -129,7 +122,7 @@ module wfe_chan_request_generator (
 
   always_ff @(posedge core_clk) begin
     if (issue_beat) begin
-      address_counter <= beat_address + {27'd0, !beat_last};
+      address_counter <= beat_address + 28'd1;
       beats_remaining <= beats_left - 7'd1;
     end
   end
@@ -143,13 +136,12 @@ module wfe_chan_request_generator (
   end
 
   // FIFO AND FLAG WRITES
-  assign fifo_push = issue_beat || issue_pad;
-  assign fifo_data = {issue_pad ? address_counter : beat_address, alloc_pointer[6:0]};
+  assign fifo_push = issue_beat;
+  assign fifo_data = {beat_address, alloc_pointer[6:0]};
 
   assign flag_write = fifo_push;
   assign flag_slot = alloc_pointer[6:0];
-  assign flag_pad = issue_pad;
-  assign flag_last = head_valid && beat_last;
+  assign flag_last = beat_last;
 
   // COMMAND CHECKS
   assert property (@(posedge core_clk) disable iff (!core_reset_n)

@@ -1,4 +1,4 @@
-// Response capture: lands beats in the reorder memory and walks the pair head.
+// Response capture: lands beats in the reorder memory and walks the slot heads.
 module wfe_chan_response (
   input  logic         ch_clk,
   input  logic         channel_reset_n,
@@ -18,7 +18,8 @@ module wfe_chan_response (
   output logic [6:0]   ram_write_address,
   output logic [255:0] ram_write_data,
 
-  output logic [6:0]   head_gray
+  output logic [6:0]   head_even_gray,
+  output logic [6:0]   head_odd_gray
 );
 
   // PORT REGISTERS
@@ -88,25 +89,31 @@ module wfe_chan_response (
     ram_write_data <= rsp_data_q;
   end
 
-  // SLOT FLAGS AND PAIR HEAD
+  // SLOT FLAGS AND HEADS
+  // One head walks the even slots and one the odd slots, so a landed beat
+  // never waits for its neighbour. Each passes at most one slot per cycle,
+  // so its Gray copy steps one code at a time.
   logic [127:0] slot_valid;
-  logic [63:0]  pair_complete;
-  logic [6:0]   head_pairs;      // pairs passed, with a wrap bit
-  logic [6:0]   head_next;
-  logic         head_advance;
+  logic [6:0]   head_even;       // even slots passed, with a wrap bit
+  logic [6:0]   head_odd;        // odd slots passed, with a wrap bit
+  logic [6:0]   head_even_next;
+  logic [6:0]   head_odd_next;
+  logic [6:0]   head_even_slot;
+  logic [6:0]   head_odd_slot;
+  logic         even_advance;
+  logic         odd_advance;
 
-  always_comb begin
-    for (int pair = 0; pair < 64; pair++) begin
-      pair_complete[pair] = slot_valid[2 * pair] & slot_valid[2 * pair + 1];
-    end
-  end
+  assign head_even_slot = {head_even[5:0], 1'b0};
+  assign head_odd_slot = {head_odd[5:0], 1'b1};
 
-  // The head holds still outside a run
-  assign head_advance = channel_running && pair_complete[head_pairs[5:0]];
-  assign head_next = head_pairs + 7'd1;
+  // The heads hold still outside a run
+  assign even_advance = channel_running && slot_valid[head_even_slot];
+  assign odd_advance = channel_running && slot_valid[head_odd_slot];
+  assign head_even_next = head_even + 7'd1;
+  assign head_odd_next = head_odd + 7'd1;
 
   // The flag is set at the same edge that loads the macro's write pins, and
-  // the head can pass it one edge later, when the macro has taken the write.
+  // a head can pass it one edge later, when the macro has taken the write.
   always_ff @(posedge ch_clk) begin
     if (!channel_reset_n || channel_clear) begin
       slot_valid <= '0;
@@ -114,25 +121,48 @@ module wfe_chan_response (
       for (int slot = 0; slot < 128; slot++) begin
         if (beat_write && rsp_tag_q == 7'(slot)) begin
           slot_valid[slot] <= 1'b1;
-        end else if (head_advance && head_pairs[5:0] == 6'(slot / 2)) begin
+        end else if (even_advance && head_even_slot == 7'(slot)) begin
+          slot_valid[slot] <= 1'b0;
+        end else if (odd_advance && head_odd_slot == 7'(slot)) begin
           slot_valid[slot] <= 1'b0;
         end
       end
     end
   end
 
-  // Head and its Gray copy take no reset. The core side watches head_gray
-  // while it runs, so only a flush, with the core side stopped, may move it
-  // by more than one step.
+  // Heads and their Gray copies take no reset. The core side watches the
+  // Gray copies while it runs, so only a flush, with the core side stopped,
+  // may move them by more than one step.
   always_ff @(posedge ch_clk) begin
     if (channel_clear) begin
-      head_pairs <= '0;
-      head_gray <= '0;
-    end else if (head_advance) begin
-      head_pairs <= head_next;
-      head_gray <= head_next ^ (head_next >> 1);
+      head_even <= '0;
+      head_even_gray <= '0;
+    end else if (even_advance) begin
+      head_even <= head_even_next;
+      head_even_gray <= head_even_next ^ (head_even_next >> 1);
     end
   end
+
+  always_ff @(posedge ch_clk) begin
+    if (channel_clear) begin
+      head_odd <= '0;
+      head_odd_gray <= '0;
+    end else if (odd_advance) begin
+      head_odd <= head_odd_next;
+      head_odd_gray <= head_odd_next ^ (head_odd_next >> 1);
+    end
+  end
+
+  // HEAD CHECK
+  // A landed slot at either head is passed on the next edge, which keeps the
+  // channel half of the landing-to-use limit at three cycles.
+  assert property (@(posedge ch_clk) disable iff (!channel_reset_n)
+    channel_running && !channel_clear && slot_valid[head_even_slot] |=> head_even != $past(head_even))
+    else $error("landed even slot at the head not passed");
+
+  assert property (@(posedge ch_clk) disable iff (!channel_reset_n)
+    channel_running && !channel_clear && slot_valid[head_odd_slot] |=> head_odd != $past(head_odd))
+    else $error("landed odd slot at the head not passed");
 
   // LANDING CHECK
   assert property (@(posedge ch_clk) disable iff (!channel_reset_n)

@@ -147,6 +147,7 @@ module wfe (
   logic             start_request;
   logic             abort_request;
   logic [10:0]      events_clear;
+  logic             core_up;
   logic             status_ready;
   logic             status_busy;
   logic             status_flush;
@@ -318,6 +319,7 @@ module wfe (
     .start_request (start_request),
     .abort_request (abort_request),
     .events_clear  (events_clear),
+    .core_up       (core_up),
     .status_ready  (status_ready),
     .status_busy   (status_busy),
     .status_flush  (status_flush),
@@ -337,6 +339,7 @@ module wfe (
     .start_request (start_request),
     .abort_request (abort_request),
     .events_clear  (events_clear),
+    .core_up       (core_up),
     .status_ready  (status_ready),
     .status_busy   (status_busy),
     .status_flush  (status_flush),
@@ -357,6 +360,7 @@ module wfe (
     .flushing      (flushing),
     .load_done     (load_done),
     .sweep_busy    (sweep_busy),
+    .result_pending (res_valid),
     .release_valid (release_valid),
     .job_done      (job_done)
   );

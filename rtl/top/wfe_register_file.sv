@@ -31,6 +31,7 @@ module wfe_register_file (
   output logic [10:0] events_clear,     // one cfg cycle, {CH_RESET, REJECTED, ABORTED, DONE}
 
   // SCHEDULER STATUS, core_clk flops
+  input  logic        core_up,
   input  logic        status_ready,
   input  logic        status_busy,
   input  logic        status_flush,
@@ -58,6 +59,7 @@ module wfe_register_file (
   logic [27:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_now;
+  logic        core_word;
   logic [27:0] byte_mask;
   logic        address_taken;
   logic        data_taken;
@@ -75,8 +77,10 @@ module wfe_register_file (
 
   // A write is performed only from held address and data, and only with no response pending.
   // This keeps the CTRL and EVENTS pulses at least one cfg cycle apart, so the scheduler can
-  // find each one by its rising edge.
-  assign write_now = address_held & data_held & ~axil_bvalid;
+  // find each one by its rising edge. A CTRL or EVENTS write waits while the core is in reset,
+  // so a START is rejected after it rather than lost in it.
+  assign core_word = (write_word == WORD_CTRL) | (write_word == WORD_EVENTS);
+  assign write_now = address_held & data_held & ~axil_bvalid & (core_up | ~core_word);
 
   assign address_held_next = write_now ? 1'b0 : (address_held | address_taken);
   assign data_held_next    = write_now ? 1'b0 : (data_held | data_taken);

@@ -94,11 +94,19 @@ module wfe_result_packer (
     end
   end
 
+  // An abort discards the open beat but never withdraws an offered one. That
+  // beat stays until it is taken, and it ends no job.
   always_ff @(posedge clk) begin
-    if (!reset_n | flush_start) begin
+    if (!reset_n) begin
       res_valid <= 1'b0;
       res_last  <= 1'b0;
       job_done  <= 1'b0;
+    end else if (flush_start) begin
+      res_last <= 1'b0;
+      job_done <= 1'b0;
+      if (take) begin
+        res_valid <= 1'b0;
+      end
     end else begin
       job_done <= take & res_last;
       if (move) begin

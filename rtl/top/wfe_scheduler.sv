@@ -12,6 +12,7 @@ module wfe_scheduler (
   input  logic [10:0]      events_clear,
 
   // STATUS
+  output logic             core_up,
   output logic             status_ready,
   output logic             status_busy,
   output logic             status_flush,
@@ -36,6 +37,7 @@ module wfe_scheduler (
   output logic             flushing,
   input  logic             load_done,
   input  logic             sweep_busy,
+  input  logic             result_pending,
   input  logic             release_valid,
   input  logic             job_done
 );
@@ -148,7 +150,7 @@ module wfe_scheduler (
         end
       end
       FLUSH: begin
-        if (all_idle & ~sweep_busy & ~flush_start) begin
+        if (all_idle & ~sweep_busy & ~result_pending & ~flush_start) begin
           state_next = FLUSH_EXIT;
         end
       end
@@ -199,6 +201,16 @@ module wfe_scheduler (
   end
 
   assign status_flush = flushing;
+
+  // CORE UP
+  // Tells the register file that a start or clear can act
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      core_up <= 1'b0;
+    end else begin
+      core_up <= 1'b1;
+    end
+  end
 
   // JOB COPY
   always_ff @(posedge clk) begin

@@ -5,7 +5,7 @@ from pathlib import Path
 
 from session import PROJECT_ROOT, SCRIPT_DIR, CheckError, finish, newest, run_tcl, spef_beside
 
-POINTER_WIDTHS = {"head": 7, "write": 4, "read": 4}
+POINTER_WIDTHS = {"head_even": 7, "head_odd": 7, "write": 4, "read": 4}
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 COPIES = 8
 
@@ -84,12 +84,12 @@ def main():
                 failures.append(f"{CORNER_TAGS[corner]} {pointer}: skew {skew:.1f} ps above {arguments.max_skew:.0f}")
 
     print()
-    print("The partition is one hardened block placed eight times, so each of its three pointers")
+    print("The partition is one hardened block placed eight times, so each of its four pointers")
     print(f"stands for {COPIES} copies and the table covers all {COPIES * len(POINTER_WIDTHS)} pointers of the block.")
     print()
-    print(f"{'corner':6} {'pointer':8} {'bits':>4} {'delay (ps)':>10} {'worst bit':>9} {'skew (ps)':>9}")
+    print(f"{'corner':6} {'pointer':9} {'bits':>4} {'delay (ps)':>10} {'worst bit':>9} {'skew (ps)':>9}")
     for corner, pointer, count, worst, worst_bit, skew in rows:
-        print(f"{corner:6} {pointer:8} {count:4d} {worst:10.1f} {worst_bit:9d} {skew:9.1f}")
+        print(f"{corner:6} {pointer:9} {count:4d} {worst:10.1f} {worst_bit:9d} {skew:9.1f}")
     print(f"limits: delay {arguments.max_delay:.0f} ps, skew {arguments.max_skew:.0f} ps")
     finish(failures)
 

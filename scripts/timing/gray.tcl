@@ -15,7 +15,8 @@ if {[clocks_have_tree]} {
 
 # POINTERS
 set pointers {
-    head u_response.head_gray u_reorder_read.u_head_sync.stage_first
+    head_even u_response.head_even_gray u_reorder_read.u_head_even_sync.stage_first
+    head_odd u_response.head_odd_gray u_reorder_read.u_head_odd_sync.stage_first
     write u_request_fifo.wptr_gray u_request_fifo.u_write_pointer_sync.stage_first
     read u_request_fifo.rptr_gray u_request_fifo.u_read_pointer_sync.stage_first
 }
