@@ -47,6 +47,21 @@ if {![run_hook clock_tree]} {
 }
 attach_macro_clocks $bank_clocks $macro_clock_buffer $macro_clock_offset
 
+# CHANNEL CLOCK DRIVERS
+set dbu [$block getDbUnitsPerMicron]
+set channel_partitions {}
+foreach channel {0 1 2 3 4 5 6 7} {
+    set mux [clock_mux ch_clk$channel]
+    set partition_pin [get_pins -of_objects [get_nets -of_objects [mux_output $mux]] -filter "direction == input"]
+    set partition_iterm [[ord::get_db_block] findITerm [get_full_name $partition_pin]]
+    lassign [$partition_iterm getAvgXY] found pin_x pin_y
+    dict set channel_partitions $channel [get_cells -of_objects $partition_pin]
+    set driver [insert_buffer -load_pins $partition_pin -buffer_cell $channel_clock_driver \
+        -location [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]] \
+        -buffer_name ch_clk_driver$channel -net_name ch_clk_pin$channel]
+    set_dont_touch $driver
+}
+
 # CLOCK BALANCE
 # cfg_clk has a short tree of its own in the short leg, and its registers
 # exchange data with core_clk's as synchronous paths. A chain of buffers
@@ -63,11 +78,12 @@ delay_chain [get_name [get_nets -of_objects [mux_output $cfg_mux]]] {} $cfg_mux 
     {window_middle cfg_clk slow} $clock_balance_buffer cfg_clk_delay
 
 # In shift mode both clock pins of a partition take scan_clk, the core pin at
-# the end of the core tree and the channel pin straight from its mux, well
-# ahead of the core pin. The partition was closed in shift mode with both pins
-# on one net, and its crossings have no exceptions there, so each channel
-# mux gets its scan clock through a chain that brings the channel pin to the
-# arrival at the core pin. The functional clocks do not pass these chains.
+# the end of the core tree and the channel pin through its mux and driver,
+# well ahead of the core pin. The partition's crossings have no exceptions in
+# that mode, and it allows its channel pin up to 120 ps after its core pin, so
+# each channel mux gets its scan clock through a chain that brings the channel
+# pin to the core pin's arrival. The functional clocks do not pass these
+# chains.
 set_mode shift
 foreach channel {0 1 2 3 4 5 6 7} {
     set mux [clock_mux ch_clk$channel]
@@ -89,8 +105,7 @@ foreach channel {0 1 2 3 4 5 6 7} {
         }
         lappend scan_pins [get_pins [$mux getName]/[[$iterm getMTerm] getName]]
     }
-    set partition [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [mux_output $mux]] \
-        -filter "direction == input"]]
+    set partition [dict get $channel_partitions $channel]
     set core_pin [get_pins [get_full_name $partition]/core_clk]
     set channel_pin [get_pins [get_full_name $partition]/ch_clk]
     delay_chain {} $scan_pins $mux [pin_arrival $core_pin shift_slow] \

@@ -110,6 +110,12 @@ set clock_max_skew 40
 # smallest buffer, which scales with the tree between corners.
 set clock_balance_buffer BUFx4f_ASAP7_75t_L
 
+# Each partition was closed with a four-times buffer on its clock pins. The
+# channel clock muxes are logic gates that drove the partition's own clock
+# wire slowly, 70 ps later inside the partition than its abstract view gave,
+# so a clock buffer beside each partition pin takes over that wire.
+set channel_clock_driver BUFx8_ASAP7_75t_L
+
 # The merge banks' clock pins hang on the register tree, as in the partition.
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_offset 2.5
