@@ -54,15 +54,15 @@ what is missing.
        streams, and beats that land in order wait about 20 ns against the
        10 ns limit.
      - high
-     - The head passes a pair per cycle and crosses as a Gray count of pairs.
-       Tags go out in pairs, with a pad for an odd burst end. The latency
-       rule counts from ready(k), the cycle in which the beat, its pair's
-       other beat and all older beats have landed. Queued beats follow one
-       core cycle apart, or two after a pair closed by a pad. The RTL asserts
-       each clock's half of the rule, and the bench measures it end to end.
-       (Reorder protocol, Latency)
-     - latency assertions in ``workload`` (spread 16) and ``slices``, the
-       reorder model with pads at odd burst ends, the bench's end-to-end
+     - Two heads, one over the even and one over the odd slots, each pass at
+       most one slot per cycle and cross as Gray counts of their own, so
+       together they drain a lag at one slot per cycle. The latency rule
+       counts from ready(k), the cycle in which the beat and all older beats
+       have landed, and queued beats follow one core cycle apart. The RTL
+       asserts each clock's half of the rule, and the bench measures it end
+       to end. (Reorder protocol, Latency)
+     - the head and reader assertions in every bench run, ``workload``
+       (spread 16) included, the reorder model, the bench's end-to-end
        measurement
      - open: the assertions (R4) and the model (M1) pass, the bench does not
        yet time landing to use
@@ -172,3 +172,90 @@ what is missing.
      - sign-off ``ir`` at both levels
      - open: the partition passes at 0.37% (R7), the top fails at 3.84%
        against 2.5% (R8) and is listed as pending
+
+Cases from a second review
+--------------------------
+
+A second review worked six further cases through the design as built. Three
+of them led to a change. The other three were already met by the design, and
+a test now shows it. A status of fixed names the run that carries the change,
+and already handled means that the design needed none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 7 27 18 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C-1
+     - An abort arrives while a request is shown on ``pcN_req_valid`` and the
+       controller has not taken it. Withdrawing it would break the
+       valid/ready rule, and a flush that ended before its beat landed would
+       let that beat fall into the next job.
+     - high
+     - The request stays shown until the controller takes it, and the
+       channel side reports its flush complete only with no request shown and
+       every accepted request answered. (Request FIFO, Flush and reset)
+     - ``abort``
+     - already handled
+   * - C-2
+     - Rows that an aborted job leaves in the result packer must not reach
+       the next job's result stream, and the abort withdrew a result beat
+       already offered on ``res_valid``, against the valid/ready rule.
+     - high
+     - An abort discards the rows that are held and not yet offered, as it
+       did before. An offered beat now stays, with its data, until
+       ``res_ready`` takes it, the flush waits for it, and it sets no DONE.
+       (Merge, and Aborts and resets in Interface)
+     - ``handshake``, ``abort``
+     - fixed (R9)
+   * - C-3
+     - A next job's activation load could overwrite the activation vector
+       while the last beats of the job before were still being multiplied.
+     - high
+     - ``act_ready`` is high only in the load phase, which begins only after
+       an accepted START. START needs READY, which rises only after the last
+       result beat was taken or a flush emptied every partition, so no beat
+       of the earlier job is left to read. (Streams and handshakes in
+       Interface)
+     - ``slices``
+     - already handled
+   * - C-4
+     - With one head over pairs of slots a landed even beat waited for its odd
+       neighbour, up to 20 ns when the neighbour was the beat 16 places late,
+       and every even beat lost a channel cycle even with beats in order.
+     - high
+     - Two heads, one over the even and one over the odd slots, so a landed
+       beat never waits for a younger one, and pad requests are gone. The
+       chain is at most 3 x 1.25 + 6 x 1.0 = 9.75 ns. (Reorder protocol,
+       Latency)
+     - the head and reader assertions in every bench run, the reorder model
+     - fixed (R9)
+   * - C-5
+     - ``core_clk`` reaches the stream port registers 435.5 to 510.4 ps after
+       its pin (R8). With the 500 ps budgets counted from the pin, an output
+       would have 1,000 - 500 - 30 = 470 ps for up to 510 ps of insertion plus
+       its register and wire, so every stream output would fail.
+     - medium
+     - The budgets are counted from the mean arrival at the port registers,
+       and the chip's clock tree balances the partner's edge to that
+       arrival. (Timing budgets, and Clock arrival at the ports in
+       Interface)
+     - sign-off slack on the routed top, ``check-clocks``
+     - already handled
+   * - C-6
+     - A START written during the bank sweep after a core reset or abort, or
+       during the core reset itself. In the reset it was lost with no
+       REJECTED, because EVENTS was held in reset, so software waiting for
+       DONE or REJECTED would hang.
+     - medium
+     - A START while READY is low is rejected and not remembered. A CTRL or
+       EVENTS write during a core reset is held, with no response, until the
+       reset ends, and a START then sets REJECTED. (Scheduler and register
+       file, and Registers in Interface)
+     - ``reset_core``, ``registers``
+     - fixed (R9)

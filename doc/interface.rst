@@ -85,10 +85,12 @@ and ready high. A sender holds valid and its data until the transfer. Ready
 inputs act in the cycle in which they are sampled, so a ready that falls in the
 cycle valid rises is honoured.
 
-- ``act_ready`` is high only in the load phase of a job, and only until
-  ``8 * SLICE`` beats have been taken. Beats offered outside it wait.
-- ``res_valid`` rises once a result beat is complete. The beat is held until
-  taken, except that an abort or a core reset withdraws it.
+- ``act_ready`` is high only in the load phase of a job, from the cycle after
+  an accepted START until ``8 * SLICE`` beats have been taken, counted with
+  the SLICE copied at START. Beats offered at any other time wait.
+- ``res_valid`` rises once a result beat is complete. The beat is held, with
+  ``res_data`` unchanged, until ``res_ready`` takes it. Only a core reset
+  withdraws it.
 - The response port has no ready. The block takes one beat in every
   ``ch_clkN`` cycle. The controller must return exactly one beat for each
   request it took, with that request's tag, in any order. The block never has
@@ -98,11 +100,9 @@ cycle valid rises is honoured.
   arrives in the cycle in which its request is taken counts as that request's
   answer.
 - ``pcN_req_valid`` holds its address and tag until ``pcN_req_ready`` is
-  sampled high, except that a reset of channel N withdraws it.
-- Slots are used in pairs. When a burst leaves a pair half filled and no
-  further burst is ready, the partition fills the pair with a pad request. The
-  pad repeats the burst's last address, and its beat is discarded. The
-  controller answers it like any other request.
+  sampled high, through an abort too. Only a reset of channel N withdraws it.
+- Every request is for one weight beat of a burst, and a burst may end on any
+  tag. The block issues no other request.
 
 Registers
 ---------
@@ -122,7 +122,7 @@ Offset   Name         Access  Fields
 0x014    SLICE        RW      bits 6:0, beats per K-slice (1 to 64), reset 0
 0x018    WBASE        RW      bits 27:0, beat address of row 0, reset 0
 0x01C    JOB_CYCLES   RO      core cycles from START to the end of the last job, saturating
-0x020    JOB_BEATS    RO      weight beats used by the current or last job, pads excluded
+0x020    JOB_BEATS    RO      weight beats used by the current or last job
 =======  ===========  ======  ===================================================================
 
 - READY is high when no job runs, no flush or sweep is in progress and every
@@ -137,15 +137,27 @@ Offset   Name         Access  Fields
   wins.
 - STATUS, EVENTS, JOB_CYCLES and JOB_BEATS are core-clock registers read over
   the synchronous cfg_clk path. They are cleared by the core reset only.
+- A write to CTRL or EVENTS that arrives while the core is in reset
+  (``core_rst_n`` low, or not yet released by the core's reset synchronizer)
+  is held. Its address and data are taken, but it has no effect and
+  ``axil_bvalid`` does not rise until the core is out of reset. It then acts
+  as a normal write in the first core cycle after the reset. A START that acts
+  then is rejected and sets REJECTED, because READY is low in the flush and
+  bank sweep that follow every core reset. A write that acts before the core
+  sees its reset, up to the first core edge after ``core_rst_n`` falls, is
+  answered and then lost with the rest of the core state.
+- Writes to ROWS, SLICE, WBASE and unmapped addresses, and every read, are
+  answered whatever the core's reset state. A write that arrives behind a
+  held one waits for it.
 
 Job sequence
 ------------
 
 1. Software writes ROWS, SLICE and WBASE and then CTRL.START.
 2. START is accepted when READY is high, ROWS is not zero and SLICE is 1 to
-   64. Otherwise REJECTED is set and nothing else happens. The scheduler
-   copies ROWS, SLICE and WBASE at START, so later writes apply to the next
-   job only.
+   64. Otherwise REJECTED is set and nothing else happens. A rejected START
+   is not remembered. The scheduler copies ROWS, SLICE and WBASE at START,
+   so later writes apply to the next job only.
 3. Load phase: ``act_ready`` takes ``8 * SLICE`` activation beats.
 4. Streaming phase: the partitions read rows 0 to ``ROWS - 1`` in order. No
    row ``r + 512`` is requested before row ``r`` is released by the merge.
@@ -163,10 +175,20 @@ An abort flushes the whole job loop. It starts on CTRL.ABORT while BUSY is
 high, on a core reset, and on the reset of any channel. Requests stop, every
 queue and accumulator is cleared, each channel side drops landing beats until
 its outstanding requests are answered, and the merge writes zero to all 512
-entries of both banks (256 cycles). READY rises once every partition has
-reported its flush complete, the sweep is done and every channel is up.
-CTRL.ABORT while BUSY is low is ignored. CTRL with START and ABORT both set
-acts as ABORT alone.
+entries of both banks (256 cycles). A request already shown on
+``pcN_req_valid`` stays until the controller takes it, and a partition
+reports its flush complete only when no request is shown and every accepted
+request has been answered. READY rises once every partition has reported its
+flush complete, the sweep is done, any offered result beat has been taken and
+every channel is up. CTRL.ABORT while BUSY is low is ignored. CTRL with START
+and ABORT both set acts as ABORT alone.
+
+An abort discards the rows of the result stream that are held but not yet
+offered. A beat already offered on ``res_valid`` stays offered, with
+``res_data`` unchanged, until ``res_ready`` takes it. It does not set DONE,
+and the flush does not end, so READY stays low, until it has been taken. A
+core reset drops ``res_valid`` at once. At a normal job end the last beat, if
+partial, is filled with zero lanes and sent before DONE is set.
 
 ================  ================================================================================
 Reset alone       Outcome
@@ -174,7 +196,8 @@ Reset alone       Outcome
 ``core_rst_n``    Scheduler, merge, packer and every partition's core side reset. The running job
                   is lost and STATUS and EVENTS read zero. ``act_ready`` and ``res_valid`` are low
                   during the reset. The channel sides are not reset: they drop every beat still
-                  due to them, then report idle. READY rises after the flush and sweep.
+                  due to them, then report idle. READY rises after the flush and sweep. CTRL and
+                  EVENTS writes are held until the reset ends (see Registers).
 ``cfg_rst_n``     The register file resets: ROWS, SLICE and WBASE read zero, and AXI4-Lite
                   ready and valid outputs are low during the reset. A running job continues
                   and completes normally.
@@ -194,8 +217,8 @@ Reset alone       Outcome
   on the tenth edge after the pin rises (see Partition ports). The first cycle
   after that is a normal cycle. An AXI4-Lite access, a response beat or a
   stream transfer presented then is handled as in any other cycle.
-- A START written while the core is in reset is lost without setting
-  REJECTED, because EVENTS itself is held in reset.
+- A START written while the core is in reset is held until the reset ends
+  and is then rejected, as given under Registers.
 - A channel reset with no job running also starts a flush, so FLUSH is high
   until channel N is up and its partition reports idle.
 - In ``shift`` mode (``scan_mode`` = 1) every register is clocked by
@@ -204,20 +227,28 @@ Reset alone       Outcome
 Requests that meet
 ------------------
 
-============================================  ==============================================================
-Case                                          Outcome
-============================================  ==============================================================
-Two beats for one reorder slot                A slot is reused only after it was read. A second beat for an
-                                              answered tag has no request outstanding and is dropped.
-Partial sums of one row in consecutive        Each adds to the entry. The merge forwards the result it is
-cycles                                        writing, so none is lost. The order of arrival is free.
-A register written while a job runs           Takes effect at the next START.
-EVENTS cleared as a bit is set                The bit stays set.
-Read and write of one register in a cycle     The read returns the value before the write.
-Activation beats during a streaming job       Wait, because ``act_ready`` is low.
-START while BUSY                              Rejected.
-Traffic during a reset                        Dropped or held as the reset table says.
-============================================  ==============================================================
+==============================================  ==============================================================
+Case                                            Outcome
+==============================================  ==============================================================
+Two beats for one reorder slot                  A slot is reused only after it was read. A second beat for an
+                                                answered tag has no request outstanding and is dropped.
+Partial sums of one row in consecutive cycles   Each adds to the entry. The merge forwards the result it is
+                                                writing, so none is lost. The order of arrival is free.
+A register written while a job runs             Takes effect at the next START.
+EVENTS cleared as a bit is set                  The bit stays set.
+Read and write of one register in a cycle       The read returns the value before the write.
+Activation beats during a streaming job         Wait, because ``act_ready`` is low.
+START while READY is low                        Rejected, REJECTED set, whether a job, a flush or the bank
+                                                sweep after a reset or abort holds READY low. The START is not
+                                                remembered.
+Abort with a request shown and not taken        The request stays until ``pcN_req_ready`` takes it, and the
+                                                flush waits for its beat.
+Abort with a result beat offered                The beat stays offered until taken. The flush waits for it,
+                                                and it sets no DONE.
+CTRL or EVENTS written during a core reset      Held with no response until the reset ends, then acts. A START
+                                                is then rejected.
+Traffic during a reset                          Dropped or held as the reset table says.
+==============================================  ==============================================================
 
 Partition ports (``wfe_chan``)
 ------------------------------
@@ -255,11 +286,11 @@ Port                   Dir    Clock     Function
 
 ``cmd_flush`` and ``stat_idle`` form a four-phase handshake. ``stat_idle``
 rises after ``cmd_flush`` rises and the partition is empty: the command queue,
-accumulator and partial-sum port are clear, no request is outstanding on the
-channel, and both sides of the reorder memory and request FIFO are back at
-slot zero. It falls after ``cmd_flush`` falls and the channel side has left
-its flush. The command and partial-sum credits return to 4 at the end of a
-flush.
+accumulator and partial-sum port are clear, no request is shown on the request
+port or outstanding on the channel, and both sides of the reorder memory and
+request FIFO are back at slot zero. It falls after ``cmd_flush`` falls and the
+channel side has left its flush. The command and partial-sum credits return to
+4 at the end of a flush.
 
 Inside the partition the core side passes the flush to the channel side as a
 request level, and the channel side answers with a report level. The request
@@ -290,7 +321,7 @@ partition start in the flush state whatever the order in which their reset
 synchronizers release.
 
 A channel reset clears the channel side's state, outstanding count, issued and
-valid flags and its report, and keeps the head and the FIFO read pointer.
+valid flags and its report, and keeps both heads and the FIFO read pointer.
 ``stat_up`` falls within three core cycles of ``ch_rst_n`` falling, even with
 ``ch_clk`` stopped. Once the channel's reset synchronizer releases, the channel
 side stays in reset for 8 more ``ch_clk`` cycles. This gives the core side
@@ -308,3 +339,16 @@ and no command is sent in the cycle in which the top decides an abort. A
 core reset counts as the top's own rise of ``cmd_flush`` for a channel that
 falls during it, because the partition's copy of ``cmd_flush`` stays low
 until the partition's core reset is released.
+
+Clock arrival at the ports
+--------------------------
+
+The top's port budgets (500 ps on the streams, 800 ps on AXI4-Lite, and on
+the channel ports 560 ps in and 550 ps out) are counted from the mean arrival
+of the port's clock at the block's port registers, not from the clock pin. The
+chip's clock tree must therefore deliver the partner's clock edge at that
+arrival. The block's insertion delay from each clock pin to its port registers
+is the sink latency to which the chip's tree balances. For ``core_clk`` it is
+435.5 to 510.4 ps at SS in run R8 (check-clocks), and the final figure is
+given by the last routed run. The constraints take each budget against that
+arrival, measured at each corner.

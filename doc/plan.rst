@@ -11,7 +11,7 @@ rows into result beats. We build it in ASAP7 at a 1.0 GHz core clock.
 
 What is seen at the ports and registers, including the outcome of every reset,
 is given in the interface specification and is not repeated here. Runs are
-named by their ID in the run table (R1 to R5 for the flow and the bench, M1
+named by their ID in the run table (R numbers for the flow and the bench, M1
 for the protocol models).
 
 Levels
@@ -112,14 +112,15 @@ A job has a load phase and a streaming phase.
    address, ``SLICE`` beats).
 3. The partition's request generator splits the burst into beat requests. Each
    request takes the next reorder slot in order, and the slot number is its
-   7-bit tag. Requests cross to the channel clock in the request FIFO and
-   leave on the request port.
+   7-bit tag. A burst may end on any slot. Requests cross to the channel clock
+   in the request FIFO and leave on the request port.
 4. Responses land out of order on the channel clock. A beat is written into the
    reorder memory at its tag and the slot's valid flag is set.
-5. The head pointer passes valid slots in order, up to one pair of slots per
-   channel cycle, and crosses to the core clock as a Gray count of pairs.
-6. The core side reads slots in order up to the synchronized head, one per
-   core cycle, and drops pads.
+5. Two heads pass valid slots in order, one over the even slots and one over
+   the odd slots, each at most one slot per channel cycle. Each crosses to the
+   core clock as a Gray count of its own.
+6. The core side reads slots in order, one per core cycle, each once the
+   synchronized head of its parity has passed it.
 7. The dot product multiplies each beat with the matching activation row and
    accumulates an INT32 row sum. After the row's last beat the partial sum
    leaves on the partial-sum port.
@@ -150,18 +151,18 @@ Partition units
    * - Response capture
      - ``ch_clk``
      - port registers, reorder write port, 128 valid flags, 128 issued
-       flags, outstanding count, pair head pointer, head Gray register
+       flags, outstanding count, even and odd heads, a Gray register for each
      - 3: port register, write pins and valid flag, head update (the macro
        writes on the same edge)
    * - Reorder read
      - ``core_clk``
-     - head synchronizer, Gray decode, read pointer, per-slot pad and row-end
+     - two head synchronizers, Gray decode, read pointer, per-slot row-end
        flags, read port, operand register
      - 2 synchronizer stages, read decision, macro read, operand register
    * - Request generator
      - ``core_clk``
-     - command queue (4 entries), address counter, tag allocator in pairs with
-       pads, credit counter
+     - command queue (4 entries), address counter, tag allocator, credit
+       counter
      - 1
    * - Request FIFO
      - both
@@ -189,12 +190,12 @@ Partition units
        channel reset stretch, handshake synchronizers
      -
 
-Each partition has three Gray pointers: the reorder head (``ch_clk`` to
-``core_clk``, 7 bits), the request FIFO write pointer (``core_clk`` to
-``ch_clk``, 4 bits) and its read pointer (``ch_clk`` to ``core_clk``, 4 bits).
-That makes 24 pointers in the block. Every data and valid port of the
-partition is registered inside it. The ready input ``req_ready`` is the only
-exception (see Timing budgets).
+Each partition has four Gray pointers: the even and the odd reorder head
+(``ch_clk`` to ``core_clk``, 7 bits each), the request FIFO write pointer
+(``core_clk`` to ``ch_clk``, 4 bits) and its read pointer (``ch_clk`` to
+``core_clk``, 4 bits). That makes 32 pointers in the block. Every data and
+valid port of the partition is registered inside it. The ready input
+``req_ready`` is the only exception (see Timing budgets).
 
 Besides the pointers, three single-bit levels cross inside a partition. The
 flush request goes from ``core_clk`` to ``ch_clk``, the channel's report comes
@@ -206,40 +207,39 @@ crossings are bounded as given under Timing budgets.
 Reorder protocol
 ----------------
 
-The protocol below, with the flush and reset handshake, is the one that the
-reorder model proved (see Protocol models).
+The reorder model holds the protocol below with its flush and reset
+handshake. M1 proved the earlier version with one head over pairs of slots,
+and the model with two heads has not yet been rerun (see Protocol models).
 
-Slots, tags and pairs
-~~~~~~~~~~~~~~~~~~~~~
+Slots and tags
+~~~~~~~~~~~~~~
 
 - The reorder memory has 128 slots, and a request's tag is its slot number.
-- Slots 2p and 2p + 1 form pair p, 64 pairs in all. The allocator hands out
-  slots strictly in order, so tags always go out in whole pairs.
-- A pad is issued only when the allocation pointer is odd and the command
-  queue is empty. It repeats the last beat's address, and its slot is marked
-  as a pad. A pad needs credit and FIFO room like any other request. Its beat
-  lands like any other, and the reader passes it together with its partner
-  in one read. A pad therefore costs the next beat no cycle. ``JOB_BEATS``
-  counts no pads.
+- The allocator hands out slots strictly in order. Every request carries one
+  weight beat of a burst, and a burst may end on an even or an odd slot.
 - One command is one row. The last beat of a command closes the row, and each
   command gives one partial sum.
 - Each slot has two flags on ``ch_clk``. The issued flag is set when the
   controller accepts the slot's request and cleared when its beat lands. The
-  valid flag is set when the beat lands and cleared when the head passes it.
+  valid flag is set when the beat lands and cleared when the head of the
+  slot's parity passes it.
 - A response whose tag is not issued is dropped with no other effect. A beat
   that lands while the channel side is not running clears its issued flag and
   lowers the outstanding count, but it is not written.
 
-Head, crossing and read
-~~~~~~~~~~~~~~~~~~~~~~~
+Heads, crossing and read
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-- On ``ch_clk`` the head passes pair p once both of its slots are valid, and
-  clears both flags. It passes at most one pair per cycle.
-- The head's count of pairs (6 bits and a wrap bit) is kept in a Gray register
-  and crosses to ``core_clk`` through a two-flop synchronizer. It changes by
-  at most one code per channel cycle.
-- The core side reads slots in order, one per core cycle, up to the
-  synchronized head.
+- On ``ch_clk`` the even head passes the next even slot once that slot is
+  valid and clears its flag, and the odd head does the same over the odd
+  slots. Each passes at most one slot per cycle, and the two move
+  independently.
+- Each head counts the slots of its parity that it has passed (6 bits and a
+  wrap bit). The count is kept in a Gray register and crosses to ``core_clk``
+  through a two-flop synchronizer of its own. It changes by at most one code
+  per channel cycle.
+- The core side reads slots in order, one per core cycle. It takes slot s once
+  the synchronized head of s's parity has passed it.
 - The request generator sends a request only while its credit is positive.
   The credit is 128 minus the slots allocated and not yet read. The allocator
   and the reader both run on ``core_clk``, so no credit crosses a clock
@@ -247,17 +247,23 @@ Head, crossing and read
 - The reader reserves the partial-sum credit when it takes a row's last beat,
   so the pipeline behind the read does not stall.
 
-A pair per cycle
-~~~~~~~~~~~~~~~~
+Two heads
+~~~~~~~~~
 
-Beats land at most one per channel cycle. A head that passed one slot per
-cycle would move at exactly the arrival rate, so a lag caused by one late beat
-would never drain while the channel streams. One beat 16 places late (the
+Beats land at most one per channel cycle. A single head that passed one slot
+per cycle would move at exactly the arrival rate, so a lag caused by one late
+beat would never drain while the channel streams. One beat 16 places late (the
 testbench's reorder spread) would then leave every later beat waiting
-16 x 1.25 = 20 ns, twice the landing-to-use limit. A head that passes a pair
-per cycle drains such a lag at one slot per cycle. Counting pairs keeps the
-crossing to one Gray step per cycle, which is why tags are allocated in pairs
-and an odd burst end needs a pad.
+16 x 1.25 = 20 ns, twice the landing-to-use limit. Two heads pass up to two
+slots per cycle between them and drain such a lag at one slot per cycle, while
+each still crosses with at most one Gray step per cycle.
+
+An earlier version used one head that passed a pair of slots per cycle. It
+made a landed even beat wait for its odd neighbour, up to 20 ns when the
+neighbour was the beat 16 places late, and it cost every even beat a channel
+cycle even with beats in order. It also needed a pad request to close a pair
+at an odd burst end. With two heads a landed beat never waits for a younger
+one, and no request is issued without a weight beat.
 
 Reorder depth
 ~~~~~~~~~~~~~
@@ -276,21 +282,21 @@ channel (120 ns) that takes:
      - 6.0 ns
    * - Channel latency
      - 120 ns
-   * - Landing and head update (3 channel cycles), second beat of the pair
-       (1 channel cycle)
-     - 5.0 ns
+   * - Landing, write and valid flag, head update (3 channel cycles)
+     - 3.75 ns
    * - Head synchronizer with phase (3 core cycles)
      - 3.0 ns
    * - Read and credit return (2 core cycles)
      - 2.0 ns
    * - Total
-     - 136 ns
+     - 134.75 ns
 
-At one beat per 1.25 ns a channel keeps 136 / 1.25 = 109 slots in use, which
-leaves 19 of the 128. A late beat with a reorder spread of 16 holds up to 16
-more slots behind it, 125 in all. Taken the other way, the 16 ns of overhead
-and the 20 ns of spread leave the channel at full rate up to a latency of
-128 x 1.25 - 16 - 20 = 124 ns, or 144 ns with beats in order.
+At one beat per 1.25 ns a channel keeps 134.75 / 1.25 = 108 slots in use,
+which leaves 20 of the 128. A late beat with a reorder spread of 16 holds up
+to 16 more slots behind it, 124 in all. Taken the other way, the 14.75 ns of
+overhead and the 20 ns of spread leave the channel at full rate up to a
+latency of 128 x 1.25 - 14.75 - 20 = 125.25 ns, or 145.25 ns with beats in
+order.
 
 Request FIFO
 ------------
@@ -473,6 +479,12 @@ port. The merge may still release rows that it selected up to six cycles
 before it sees room fall, and room is itself one cycle old. The merge
 therefore selects only while the packer holds at most 9 rows (7 free).
 
+An abort discards the rows that the packer holds and has not yet offered. A
+beat already offered on ``res_valid`` is not withdrawn. It stays, with its
+data, until ``res_ready`` takes it, and it sets no DONE, because the abort
+clears the packer's last-beat mark. The scheduler keeps the flush open until
+that beat has gone. Only a core reset drops ``res_valid`` at once.
+
 Scheduler and register file
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -497,7 +509,8 @@ Scheduler and register file
      - ``IDLE`` (DONE), or ``FLUSH`` on an abort or a fall of ``stat_up``
    * - ``FLUSH``
      - ``cmd_flush`` high, merge sweep
-     - ``FLUSH_EXIT`` once all ``stat_idle`` are high and the sweep is done
+     - ``FLUSH_EXIT`` once all ``stat_idle`` are high, the sweep is done and
+       no result beat is offered
    * - ``FLUSH_EXIT``
      - ``cmd_flush`` low
      - ``IDLE`` once all ``stat_idle`` are low, or ``FLUSH`` again if a
@@ -511,8 +524,10 @@ Scheduler and register file
   are high.
 - A channel reset with no job running runs a full flush and sets only its
   CH_RESET bit. A channel reset during a flush causes a second full flush.
-- A START in the cycle of a channel fall is rejected. A last result beat
-  taken in the cycle of a channel reset sets DONE, and a flush follows.
+- A START while READY is low is rejected and sets REJECTED. It is not
+  remembered. A START in the cycle of a channel fall is rejected too. A last
+  result beat taken in the cycle of a channel reset sets DONE, and a flush
+  follows.
 - ``JOB_BEATS`` adds ``8 * SLICE`` for each released row.
 - The register file runs on ``cfg_clk`` and is wired to the scheduler
   directly, timed as a synchronous path both ways with no synchronizer. An
@@ -522,6 +537,14 @@ Scheduler and register file
 - A ``cfg_clk`` register holds its value for two core cycles. The scheduler
   therefore acts on START, ABORT and an EVENTS clear by edge, once, in the
   first core cycle that shows them.
+- The scheduler drives a level, ``core_up``, from a ``core_clk`` flop that is
+  low while the core is in reset and rises in the first core cycle after the
+  core's reset synchronizer releases. The register file reads it over the
+  synchronous cfg path. While it is low, a write to CTRL or EVENTS is held,
+  with no response and no effect. It acts once ``core_up`` is high, so
+  a START written during a core reset is rejected in the flush that follows
+  instead of being lost. Writes to other registers and all reads do not wait,
+  but a write that arrives behind a held one waits for it.
 - A one-cycle core pulse can fall between two ``cfg_clk`` edges, so every
   status bit, event and counter is a ``core_clk`` flop in the scheduler. The
   register file only reads them.
@@ -537,8 +560,9 @@ Scheduler and register file
 Latency
 -------
 
-From a beat landing to its use in the dot product the partition takes at most
-two channel cycles and six core cycles:
+The chain from the cycle in which a beat and every older beat have landed to
+the beat's use in the dot product is at most three channel cycles and six core
+cycles long:
 
 .. list-table::
    :header-rows: 1
@@ -549,13 +573,17 @@ two channel cycles and six core cycles:
      - Step
    * - E0
      - ``ch_clk``
-     - port register takes the beat
+     - port register takes the last of the beat and the beats older than it
    * - E1
      - ``ch_clk``
      - write pins loaded and valid flag set
    * - E2
      - ``ch_clk``
-     - head and head Gray register move, and the macro writes
+     - the head of the beat's parity passes its slot, and the macro writes
+   * - E3
+     - ``ch_clk``
+     - the head passes the slot here when the older slot of the same parity
+       landed last and was passed at E2
    * - 1 to 3
      - ``core_clk``
      - two synchronizer stages, and one more edge when the first stage
@@ -570,29 +598,25 @@ two channel cycles and six core cycles:
      - ``core_clk``
      - operand register (the use)
 
-That is 2 x 1.25 + 6 x 1.0 = 8.5 ns, within the 10 ns limit. The beat in an
-even slot also waits for its partner, which the rule below counts.
+That is 3 x 1.25 + 6 x 1.0 = 9.75 ns, within the 10 ns limit.
 
-The limit is counted from ready(k), the channel cycle in which beat k, the
-other beat of its pair and every older beat have landed. The pair's other beat
-is included because the head passes whole pairs. Beats queued behind older
-ones are used one per core cycle, but after a pair closed by a pad the step is
-two core cycles, because the head passes one pair per channel cycle and such a
-pair carries one beat. The rule is
+The limit is counted from ready(k), the channel cycle in which beat k and
+every older beat of the partition have landed. Beats queued behind older ones
+are used one per core cycle. The rule is
 
-   use(k) <= max(ready(k) + 10 ns, use(k - 1) + step)
+   use(k) <= max(ready(k) + 10 ns, use(k - 1) + 1 ns)
 
-with a step of one core cycle, or two after a pad-closed pair, while the dot
-product is not held by the partial-sum credit.
+while the dot product is not held by the partial-sum credit.
 
-The rule spans both clocks. The RTL checks each clock's half with an
-assertion that is active in all bench runs:
+The rule spans both clocks. The RTL checks each clock's half with assertions
+that are active in all bench runs:
 
-- On ``ch_clk`` a beat on the reorder write port has its slot flagged
-  valid.
-- On ``core_clk`` the reader does not stay idle while the synchronized head
-  shows a slot, unless the partial-sum credit or the beat spacing at
-  ``LANES`` below 32 holds it.
+- On ``ch_clk`` a landed slot at either head is passed on the next edge, which
+  holds the channel half to three cycles. A second check keeps every beat on
+  the reorder write port flagged valid.
+- On ``core_clk`` the reader does not stay idle while the synchronized head of
+  the next slot's parity has passed it, unless the partial-sum credit or the
+  beat spacing at ``LANES`` below 32 holds it.
 
 The end-to-end rule is the testbench's to measure, from each beat's landing
 in its channel model to its use.
@@ -627,12 +651,12 @@ Each partition retires a beat per core cycle, more than its channel delivers,
 so the channels set the block's rate for every K-slice of 13 beats or more.
 
 The workload run has one channel at 120 ns latency and the others at 80 ns,
-with a reorder spread of 16. Its figure counts useful weight bytes (no pads)
-from the first response beat landing to the last. Because the slow channel's
-last beat lands 40 ns after the others', a run of n beats per channel gives at
-best 204.8 x 1.25n / (1.25n + 40) GB/s. Reaching 194.56 GB/s needs n of at
-least 608 with no other loss, so the workload must carry at least 1,024 beats
-per channel. Its job has 128 rows of 16 beats (2,048 beats per channel), for
+with a reorder spread of 16. Its figure counts weight bytes from the first
+response beat landing to the last. Because the slow channel's last beat lands
+40 ns after the others', a run of n beats per channel gives at best
+204.8 x 1.25n / (1.25n + 40) GB/s. Reaching 194.56 GB/s needs n of at least
+608 with no other loss, so the workload must carry at least 1,024 beats per
+channel. Its job has 128 rows of 16 beats (2,048 beats per channel), for
 which the bound is 201.6 GB/s. The RTL reached 201.1 GB/s (R4).
 
 Flush and reset
@@ -684,15 +708,15 @@ four-phase handshake.
      - after a reset. The request port stays quiet until the first flush.
    * - channel
      - run
-     - pops the FIFO, moves the head and writes landing beats
+     - pops the FIFO, moves the heads and writes landing beats
    * - channel
      - drain
-     - entered on a high request. No pops, the head stops, and landing beats
+     - entered on a high request. No pops, the heads stop, and landing beats
        are dropped (issued flag cleared, outstanding count lowered).
    * - channel
      - clear
      - entered at zero outstanding with no request shown on the port. The FIFO
-       read pointer, the head and the flags clear.
+       read pointer, both heads and the flags clear.
    * - channel
      - done
      - the report rises one channel cycle after the clear. A low request
@@ -704,7 +728,7 @@ it is seen. These rules keep the two sides in step:
 - The crossing pointers change to zero only inside the handshake, never by a
   reset.
 - Each side clears its pointers before the edge that tells the other side.
-  The report rises one channel cycle after the head and read pointer clear,
+  The report rises one channel cycle after the heads and read pointer clear,
   and the request falls two core edges after the write pointer clears at the
   earliest. Each clear is then seen before the edge that follows it.
 - The request rises only while the report is low, so a report left high by
@@ -717,25 +741,27 @@ Order of events
 
 1. The scheduler takes the abort, clears its per-partition credits and
    raises ``cmd_flush`` to all partitions. The merge clears its input queues
-   and starts the zero sweep.
+   and starts the zero sweep, and the packer discards the rows it has not
+   offered.
 2. Each partition's core side enters flush, clears its command queue, burst,
    accumulator and partial-sum port, and raises the request once the report
    is low.
 3. The channel side drains. A request already shown on the port stays until
    the controller accepts it.
-4. At zero outstanding the channel side clears its FIFO read pointer, head and
-   flags, and raises the report.
+4. At zero outstanding the channel side clears its FIFO read pointer, heads
+   and flags, and raises the report.
 5. The core side clears its allocation, read and FIFO write pointers and the
    credit, and raises ``stat_idle``.
-6. When all ``stat_idle`` are high and the sweep is done, the scheduler drops
-   ``cmd_flush``.
+6. When all ``stat_idle`` are high, the sweep is done and any offered result
+   beat has been taken, the scheduler drops ``cmd_flush``.
 7. Each core side drops its request, the channel side returns to run and drops
    the report, and the core side returns to run. ``stat_idle`` falls.
 8. When all ``stat_idle`` are low the scheduler returns to ``IDLE``, and
    READY rises if all channels are up.
 
-With every channel up, an abort lasts the longer of the 256-cycle sweep and
-the slowest outstanding response, plus the handshakes' synchronizer cycles.
+With every channel up, an abort lasts the longest of the 256-cycle sweep, the
+slowest outstanding response and the wait for ``res_ready`` to take an offered
+result beat, plus the handshakes' synchronizer cycles.
 
 Resets
 ~~~~~~
@@ -767,7 +793,7 @@ in the flush that follows.
    * - Channel state
      - kept
      - to hold
-   * - Head, FIFO read pointer
+   * - Heads, FIFO read pointer
      - kept
      - kept
    * - Issued and valid flags, outstanding count, report
@@ -1109,7 +1135,8 @@ BUFx4_ASAP7_75t_L and loaded with 4 fF.
   asynchronous reset into its synchronizer has a maximum delay of 800 ps from
   its source register to the first synchronizer stage, with clock latency
   ignored and no hold check. The bits of a Gray pointer are held within 100 ps
-  of each other. Both limits hold at SS and FF.
+  of each other. Both limits hold at SS and FF, for all four pointers of each
+  partition, both heads included.
 
 .. list-table::
    :header-rows: 1
@@ -1172,7 +1199,9 @@ testbench from the specification.
   ``make model``, outside CI (see Protocol models).
 - The testbench ``wfe_tb`` has eight channel models with their own latency,
   a reorder spread of up to 16 beats and at most one beat per channel cycle.
-  Its runs are listed below, and all eleven pass on the RTL (R4).
+  Its runs are listed below. All eleven passed on the RTL with the paired head
+  (R4), before the checks for the cases of the second review (see Design
+  review) were added to them.
 - The sign-off command checks the bench on RTL and netlists, coverage,
   mutants, equivalence, crossings, timing at both corners, the layout, IR drop,
   DRC, LVS and the workload's figure.
@@ -1195,7 +1224,8 @@ testbench from the specification.
        result beat leaves before every beat of its rows was delivered.
    * - ``reset_core``
      - core reset alone in mid-traffic with requests outstanding on every
-       channel, an access in the first cycle after it, then a full job
+       channel, an access in the first cycle after it, a START and an EVENTS
+       clear written during the reset, then a full job
    * - ``reset_cfg``
      - cfg reset alone mid-job. The job completes, and an AXI4-Lite access in
        the first cycle after the reset is served.
@@ -1205,21 +1235,25 @@ testbench from the specification.
    * - ``clock_stop``
      - one ``ch_clk`` stopped while its reset is low, then a full job
    * - ``abort``
-     - software abort mid-job, then a full job with no stale merge counts
+     - software abort mid-job, also with a request shown and not yet taken
+       and with a result beat offered and not yet taken, then a full job with
+       no stale merge counts or packer rows
    * - ``handshake``
      - random ``pcN_req_ready`` and ``res_ready`` that fall in the cycle valid
-       rises
+       rises, and an offered result beat held through an abort
    * - ``window``
      - ``res_ready`` held low. Rows requested never run ahead of rows returned
        by more than the window and the result path's buffer.
    * - ``slices``
-     - K-slices of 1 and 64 beats, with pads at odd burst ends
+     - K-slices of 1 and 64 beats, with bursts ending on even and odd slots,
+       and jobs back to back, so each activation load follows the previous
+       job's last beats
    * - ``status``
      - jobs ending on both core-edge phases against ``cfg_clk``, status
        polling, and an EVENTS clear in the cycle a bit is set
    * - ``registers``
      - ID, reads and writes, byte strobes, unmapped addresses, REJECTED on a
-       bad START
+       bad START and on a START during the bank sweep
 
 .. list-table::
    :header-rows: 1
@@ -1237,7 +1271,7 @@ testbench from the specification.
    * - ``ch_clk`` insertion and skew
      - 350 ps, 80 ps in each partition
      - routed partition
-   * - Gray pointer delay and bit-to-bit skew
+   * - Gray pointer delay and bit-to-bit skew, four pointers a partition
      - 800 ps, 100 ps, at SS and FF
      - routed partition
    * - SLVT share
@@ -1265,7 +1299,9 @@ and the merge pipeline. The partition's handshake was brought in line with the
 reorder model, and the merge RTL was written after its model. Both models run
 at the smallest size at which requests collide, with idle fields undefined,
 and ``make model`` fails a model that runs past five minutes. The figures are
-from M1, with four threads.
+from M1, with four threads. M1 ran the reorder model of the earlier paired
+head with pads. The model now holds the two heads and no pads, and it has not
+yet been rerun, so its rows below are still those of M1.
 
 .. list-table::
    :header-rows: 1
@@ -1290,12 +1326,15 @@ from M1, with four threads.
      - 28,278 (270,084)
      - under 1 s
 
-The reorder model holds the request generator (slots in pairs, pads, credit),
-the request FIFO, a controller that answers accepted requests in any order,
-the response capture with its issued and valid flags and outstanding count,
-the head and its crossing, the reader, and the flush and reset handshake with
-core and channel resets at any time. A synchronized copy may lag its source
-by any number of steps. It checks:
+The reorder model holds the request generator (slots in order, bursts that
+end on either parity, credit), the request FIFO, a controller that answers
+accepted requests in any order, the response capture with its issued and valid
+flags and outstanding count, the even and odd heads with their crossings, the
+reader, and the flush and reset handshake with core and channel resets at any
+time. The first synchronizer stage of each head is modelled, and a head steps
+only after that stage has sampled its last step, which stands for the core
+clock being faster than the channel clock. Every other synchronized copy may
+lag its source by any number of steps. It checks:
 
 - ownership: no slot allocated twice while live, no tag issued twice, no slot
   filled twice and no beat for a tag that is not issued
@@ -1303,7 +1342,9 @@ by any number of steps. It checks:
   slot
 - order: beats are read in address order
 - pointers: no copy of a pointer is used while the pointer is being cleared,
-  and the head never runs ahead of the allocation
+  no head runs ahead of the allocation of its parity, each copy of a head
+  shows a value the head has had, a head moves at most one step between
+  samples, and no slot is read before the head of its parity has passed it
 - a drained job leaves the flags, pointers and controller entries clean, and
   the credit does not go negative
 
@@ -1317,9 +1358,10 @@ a job's start, and the window.
 Both models check for deadlock with the verifier's stuttering detection. A
 calm flag in each ends the injection of resets and aborts, after which each
 job must drain. The reduced reorder model also checks that jobs complete.
-Each check was seen to fail on a planted fault (no pad requests, a
-report that overtakes the pointer clears, no forwarding, no zero sweep and a
-release one arrival early).
+In M1 each check was seen to fail on a planted fault (no pad requests in the
+paired head, a report that overtakes the pointer clears, no forwarding, no
+zero sweep and a release one arrival early). The two-head model still has to
+be seen to fail on a planted fault of its own when it is rerun.
 
 The writers had to decide what the first specification left open:
 
@@ -1327,7 +1369,6 @@ The writers had to decide what the first specification left open:
   clears (Flush and reset)
 - that the crossing pointers change to zero only inside the handshake, and
   what each reset keeps
-- that a pad needs credit and FIFO room
 - that the core side drops commands outside its run state, and the top sends
   them only while ``cmd_flush`` is low
 - for the merge, a read in one cycle and the add, count and write in the next.
