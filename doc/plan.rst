@@ -209,7 +209,7 @@ Reorder protocol
 
 The reorder model holds the protocol below with its flush and reset
 handshake. M1 proved the earlier version with one head over pairs of slots,
-and the model with two heads has not yet been rerun (see Protocol models).
+and M2 the two heads (see Protocol models).
 
 Slots and tags
 ~~~~~~~~~~~~~~
@@ -1299,9 +1299,8 @@ and the merge pipeline. The partition's handshake was brought in line with the
 reorder model, and the merge RTL was written after its model. Both models run
 at the smallest size at which requests collide, with idle fields undefined,
 and ``make model`` fails a model that runs past five minutes. The figures are
-from M1, with four threads. M1 ran the reorder model of the earlier paired
-head with pads. The model now holds the two heads and no pads, and it has not
-yet been rerun, so its rows below are still those of M1.
+with four threads. The reorder rows are from M2, with the two heads, and the
+merge row from M1.
 
 .. list-table::
    :header-rows: 1
@@ -1312,14 +1311,15 @@ yet been rerun, so its rows below are still those of M1.
      - States (rules fired)
      - Time
    * - reorder
-     - 4 slots (2 pairs), FIFO of 2, jobs of 2 commands of 1 to 3 beats,
-       flush count modulo 4
-     - 38,796,416 (145,019,012)
-     - 98 to 105 s, 1.9 GB
+     - 4 slots (2 of each parity), FIFO of 2, jobs of 2 commands of 1 to 3
+       beats, each request tagged with its age in flushes up to 3
+     - 27,352,712 (130,624,513)
+     - 99 s, 1.7 GB
    * - reorder, reduced
-     - 1 command, 2 flushes
-     - 344,744
-     - 4 s
+     - 1 command, 2 flush ages, with a check that jobs complete (outside
+       ``make model``)
+     - 596,288
+     - 10 s
    * - merge
      - 3 partitions, queues of 2, 2 banks of 2 entries, jobs of 6 rows,
        window of 4
@@ -1338,7 +1338,7 @@ lag its source by any number of steps. It checks:
 
 - ownership: no slot allocated twice while live, no tag issued twice, no slot
   filled twice and no beat for a tag that is not issued
-- data: a beat read belongs to the request and the flush count of its
+- data: a beat read belongs to the request and the flush age of its
   slot
 - order: beats are read in address order
 - pointers: no copy of a pointer is used while the pointer is being cleared,
@@ -1358,10 +1358,14 @@ a job's start, and the window.
 Both models check for deadlock with the verifier's stuttering detection. A
 calm flag in each ends the injection of resets and aborts, after which each
 job must drain. The reduced reorder model also checks that jobs complete.
-In M1 each check was seen to fail on a planted fault (no pad requests in the
-paired head, a report that overtakes the pointer clears, no forwarding, no
-zero sweep and a release one arrival early). The two-head model still has to
-be seen to fail on a planted fault of its own when it is rerun.
+Each check was seen to fail on a planted fault. In M2 these were a head that
+passes two slots in one step, a reader that uses the other parity's head, a
+flush that clears one head, a head that passes a slot with no flag, a report
+that ignores one head's clear, a flush that does not wait for the drain, a
+controller whose requests keep their age over a flush, reads during a flush,
+and an even head that waits for its odd neighbour (deadlock, and in the
+reduced model jobs that never complete). In M1 the merge model failed on no
+forwarding, no zero sweep and a release one arrival early.
 
 The writers had to decide what the first specification left open:
 
@@ -1387,7 +1391,7 @@ Resets).
 
 What the models leave out:
 
-- The reorder model has no beat data (an address and a flush count stand for
+- The reorder model has no beat data (an address and a flush age stand for
   it), no ready timing on the request port and no latency, and it holds
   credits for one command only. The latency is left to the RTL assertions and
   the bench.

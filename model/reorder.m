@@ -1,32 +1,33 @@
 -- SIZES
 const
   SLOTS: 4;
-  PAIRS: 2;
+  PARITY_SLOTS: 2;                          -- slots of each parity
   FIFO_DEPTH: 2;
   MAX_BEATS: 3;
   JOB_COMMANDS: 2;
   JOB_BEATS: 6;                             -- JOB_COMMANDS * MAX_BEATS
-  EPOCHS: 4;
+  AGES: 4;                                  -- flushes since a request, saturating
 
 type
   slot_t: 0..SLOTS-1;
   slot_count_t: 0..2*SLOTS-1;               -- slot count with wrap bit
-  pair_count_t: 0..2*PAIRS-1;               -- pair count with wrap bit
+  parity_t: 0..1;
+  head_count_t: 0..2*PARITY_SLOTS-1;        -- slots of one parity, with wrap bit
   fifo_index_t: 0..FIFO_DEPTH-1;
   fifo_count_t: 0..2*FIFO_DEPTH-1;
   beats_t: 1..MAX_BEATS;
   address_t: 0..JOB_BEATS-1;
-  epoch_t: 0..EPOCHS-1;
+  age_t: 0..AGES-1;
 
   request_t: record
     address: address_t;
     tag: slot_t;
-    epoch: epoch_t;
+    age: age_t;
   end;
 
   beat_t: record
     address: address_t;
-    epoch: epoch_t;
+    age: age_t;
   end;
 
   core_state_t: enum { CoreRun, CoreFlush, CoreIdle, CoreResume };
@@ -42,21 +43,20 @@ var
   -- CORE SIDE
   core_state: core_state_t;
   flush_request: boolean;
-  epoch: epoch_t;
   queue: beats_t;
   burst_left: 0..MAX_BEATS;
   next_address: 0..JOB_BEATS;
   allocation_pointer: slot_count_t;
   read_pointer: slot_count_t;
   slot_address: array [slot_t] of address_t;
-  slot_pad: array [slot_t] of boolean;
-  slot_epoch: array [slot_t] of epoch_t;
+  slot_age: array [slot_t] of age_t;
   live: array [slot_t] of boolean;
   read_count: 0..JOB_BEATS;
   wptr: fifo_count_t;
   fifo: array [fifo_index_t] of request_t;
   rptr_sync: fifo_count_t;
-  head_sync: pair_count_t;
+  head_sample: array [parity_t] of head_count_t; -- first synchronizer stage
+  head_sync: array [parity_t] of head_count_t;
   cleared_sync: boolean;
   up_sync: boolean;
 
@@ -65,7 +65,7 @@ var
   flush_sync: boolean;
   wptr_sync: fifo_count_t;
   rptr: fifo_count_t;
-  head: pair_count_t;
+  head: array [parity_t] of head_count_t;
   valid: array [slot_t] of boolean;
   issued: array [slot_t] of boolean;
   memory: array [slot_t] of beat_t;
@@ -78,7 +78,7 @@ var
 
   -- POINTER CLEARS IN FLIGHT
   -- A clear moves a Gray pointer by more than one code, so its copy must not be used until it has caught up.
-  head_jump: boolean;
+  head_jump: array [parity_t] of boolean;
   rptr_jump: boolean;
   wptr_jump: boolean;
 
@@ -98,9 +98,29 @@ begin
   return (wptr + 2*FIFO_DEPTH - rptr_sync) % (2*FIFO_DEPTH) < FIFO_DEPTH;
 end;
 
-function available(): 0..2*SLOTS-1;
+-- slots of one parity before a slot pointer
+function parity_count(pointer: slot_count_t; parity: parity_t): head_count_t;
 begin
-  return (2*head_sync + 2*SLOTS - read_pointer) % (2*SLOTS);
+  return (pointer + 1 - parity) / 2 % (2*PARITY_SLOTS);
+end;
+
+function distance(first: head_count_t; last: head_count_t): head_count_t;
+begin
+  return (last + 2*PARITY_SLOTS - first) % (2*PARITY_SLOTS);
+end;
+
+-- slots of the read pointer's parity that its head copy shows
+function available(): head_count_t;
+var parity: parity_t;
+begin
+  parity := read_pointer % 2;
+  return distance(parity_count(read_pointer, parity), head_sync[parity]);
+end;
+
+-- slots of one parity allocated and not yet read
+function parity_live(parity: parity_t): head_count_t;
+begin
+  return distance(parity_count(read_pointer, parity), parity_count(allocation_pointer, parity));
 end;
 
 function stat_idle(): boolean;
@@ -117,29 +137,28 @@ begin
 end;
 
 -- CORE SIDE STEPS
+-- Every request carries its age in flushes rather than a flush count, so states that differ only in that count
+-- are merged.
+procedure make_older(var value: age_t);
+begin
+  if !isundefined(value) & value < AGES-1 then
+    value := value + 1;
+  end;
+end;
+
 procedure enter_flush();
 begin
   core_state := CoreFlush;
   undefine queue;
   burst_left := 0;
-  epoch := (epoch + 1) % EPOCHS;
-end;
-
-procedure allocate(address: address_t; pad: boolean);
-var slot: slot_t;
-begin
-  assert !rptr_jump "FIFO read pointer used while it is being cleared";
-  slot := allocation_pointer % SLOTS;
-  assert !live[slot] "slot allocated twice while live";
-  live[slot] := true;
-  slot_address[slot] := address;
-  slot_pad[slot] := pad;
-  slot_epoch[slot] := epoch;
-  fifo[wptr % FIFO_DEPTH].address := address;
-  fifo[wptr % FIFO_DEPTH].tag := slot;
-  fifo[wptr % FIFO_DEPTH].epoch := epoch;
-  wptr := (wptr + 1) % (2*FIFO_DEPTH);
-  allocation_pointer := (allocation_pointer + 1) % (2*SLOTS);
+  for t: slot_t do
+    make_older(slot_age[t]);
+    make_older(memory[t].age);
+    make_older(controller[t].age);
+  end;
+  for f: fifo_index_t do
+    make_older(fifo[f].age);
+  end;
 end;
 
 -- TOP
@@ -240,21 +259,25 @@ begin
   undefine queue;
 end;
 
+-- A burst may end on either parity, and no slot is left unused.
 rule "allocate beat"
   core_state = CoreRun & burst_left > 0 & credit() > 0 & fifo_room()
 ==>
+var slot: slot_t;
 begin
-  allocate(next_address, false);
+  assert !rptr_jump "FIFO read pointer used while it is being cleared";
+  slot := allocation_pointer % SLOTS;
+  assert !live[slot] "slot allocated twice while live";
+  live[slot] := true;
+  slot_address[slot] := next_address;
+  slot_age[slot] := 0;
+  fifo[wptr % FIFO_DEPTH].address := next_address;
+  fifo[wptr % FIFO_DEPTH].tag := slot;
+  fifo[wptr % FIFO_DEPTH].age := 0;
+  wptr := (wptr + 1) % (2*FIFO_DEPTH);
+  allocation_pointer := (allocation_pointer + 1) % (2*SLOTS);
   next_address := next_address + 1;
   burst_left := burst_left - 1;
-end;
-
-rule "allocate pad"
-  core_state = CoreRun & burst_left = 0 & isundefined(queue)
-  & allocation_pointer % 2 = 1 & credit() > 0 & fifo_room()
-==>
-begin
-  allocate(next_address - 1, true);
 end;
 
 -- REORDER READ
@@ -262,23 +285,25 @@ rule "read slot"
   core_state = CoreRun & available() > 0
 ==>
 var slot: slot_t;
+    parity: parity_t;
+    passed: head_count_t;
 begin
-  assert !head_jump "head used while it is being cleared";
-  assert available() <= SLOTS "head ahead of allocation";
+  parity := read_pointer % 2;
+  assert !head_jump[parity] "head used while it is being cleared";
+  assert available() <= parity_live(parity) "head ahead of allocation";
+  passed := distance(parity_count(read_pointer, parity), head[parity]);
+  assert passed > 0 & passed <= PARITY_SLOTS "read of a slot that its head has not passed";
   slot := read_pointer % SLOTS;
   assert live[slot] "read of a slot that was never allocated";
   assert !isundefined(memory[slot].address) "read of a slot that never landed";
-  assert memory[slot].epoch = slot_epoch[slot] & slot_epoch[slot] = epoch "beat of another epoch";
+  assert memory[slot].age = 0 & slot_age[slot] = 0 "beat of an earlier flush";
   assert memory[slot].address = slot_address[slot] "beat of another request";
-  if !slot_pad[slot] then
-    assert slot_address[slot] = read_count "beat out of order";
-    read_count := read_count + 1;
-  end;
+  assert slot_address[slot] = read_count "beat out of order";
+  read_count := read_count + 1;
   -- a second read without a new landing is then reported
   undefine memory[slot];
   undefine slot_address[slot];
-  undefine slot_pad[slot];
-  undefine slot_epoch[slot];
+  undefine slot_age[slot];
   live[slot] := false;
   read_pointer := (read_pointer + 1) % (2*SLOTS);
 end;
@@ -303,7 +328,7 @@ rule "core cleared"
   core_state = CoreFlush & flush_request & cleared_sync & up_sync
 ==>
 begin
-  assert !head_jump & !rptr_jump "channel pointers not settled at its report";
+  assert !head_jump[0] & !head_jump[1] & !rptr_jump "channel pointers not settled at its report";
   allocation_pointer := 0;
   read_pointer := 0;
   if wptr != 0 | wptr_sync != 0 then
@@ -315,8 +340,7 @@ begin
     live[t] := false;
   end;
   undefine slot_address;
-  undefine slot_pad;
-  undefine slot_epoch;
+  undefine slot_age;
   next_address := 0;
   read_count := 0;
   core_state := CoreIdle;
@@ -369,23 +393,28 @@ ruleset tag: slot_t do
     outstanding := outstanding - 1;
     issued[tag] := false;
     if channel_state = ChanRun then
-      assert live[tag] & slot_epoch[tag] = beat.epoch & slot_address[tag] = beat.address
+      assert live[tag] & slot_age[tag] = beat.age & slot_address[tag] = beat.address
         "beat fills a slot that is not waiting for it";
       assert !valid[tag] "slot filled twice";
       memory[tag].address := beat.address;
-      memory[tag].epoch := beat.epoch;
+      memory[tag].age := beat.age;
       valid[tag] := true;
     end;
   end;
 end;
 
-rule "head advance"
-  channel_state = ChanRun & valid[2*(head % PAIRS)] & valid[2*(head % PAIRS) + 1]
-==>
-begin
-  valid[2*(head % PAIRS)] := false;
-  valid[2*(head % PAIRS) + 1] := false;
-  head := (head + 1) % (2*PAIRS);
+-- HEADS
+-- The core clock is faster than the channel clock, so the synchronizer samples every step of a head before the
+-- next one. The head waits here for that sample.
+ruleset parity: parity_t do
+  rule "head advance"
+    channel_state = ChanRun & head_sample[parity] = head[parity]
+    & valid[2*(head[parity] % PARITY_SLOTS) + parity]
+  ==>
+  begin
+    valid[2*(head[parity] % PARITY_SLOTS) + parity] := false;
+    head[parity] := (head[parity] + 1) % (2*PARITY_SLOTS);
+  end;
 end;
 
 -- CHANNEL FLUSH
@@ -401,10 +430,12 @@ rule "channel cleared"
   channel_state = ChanDrain & outstanding = 0
 ==>
 begin
-  if head != 0 | head_sync != 0 then
-    head_jump := true;
+  for parity: parity_t do
+    if head[parity] != 0 | head_sample[parity] != 0 | head_sync[parity] != 0 then
+      head_jump[parity] := true;
+    end;
+    head[parity] := 0;
   end;
-  head := 0;
   if rptr != 0 | rptr_sync != 0 then
     rptr_jump := true;
   end;
@@ -427,12 +458,25 @@ begin
 end;
 
 -- SYNCHRONIZERS
-rule "head crosses"
-  head_sync != head | head_jump
-==>
-begin
-  head_sync := head;
-  head_jump := false;
+ruleset parity: parity_t do
+  rule "head sampled"
+    head_sample[parity] != head[parity]
+  ==>
+  begin
+    assert head_jump[parity] | distance(head_sample[parity], head[parity]) = 1
+      "head moved more than one slot between samples";
+    head_sample[parity] := head[parity];
+  end;
+
+  rule "head crosses"
+    head_sync[parity] != head_sample[parity] | (head_jump[parity] & head_sample[parity] = head[parity])
+  ==>
+  begin
+    head_sync[parity] := head_sample[parity];
+    if head_sync[parity] = head[parity] then
+      head_jump[parity] := false;
+    end;
+  end;
 end;
 
 rule "read pointer crosses"
@@ -453,7 +497,7 @@ end;
 
 -- The report rises one channel cycle after the pointers clear, so it never overtakes them.
 rule "report crosses"
-  cleared_sync != cleared & (!cleared | (!head_jump & !rptr_jump))
+  cleared_sync != cleared & (!cleared | (!head_jump[0] & !head_jump[1] & !rptr_jump))
 ==>
 begin
   cleared_sync := cleared;
@@ -491,15 +535,13 @@ begin
 
   core_state := CoreFlush;
   flush_request := false;
-  epoch := 0;
   undefine queue;
   burst_left := 0;
   next_address := 0;
   allocation_pointer := 0;
   read_pointer := 0;
   undefine slot_address;
-  undefine slot_pad;
-  undefine slot_epoch;
+  undefine slot_age;
   for t: slot_t do
     live[t] := false;
   end;
@@ -507,7 +549,10 @@ begin
   wptr := 0;
   undefine fifo;
   rptr_sync := 0;
-  head_sync := 0;
+  for parity: parity_t do
+    head_sample[parity] := 0;
+    head_sync[parity] := 0;
+  end;
   cleared_sync := false;
   up_sync := false;
 
@@ -515,7 +560,9 @@ begin
   flush_sync := false;
   wptr_sync := 0;
   rptr := 0;
-  head := 0;
+  for parity: parity_t do
+    head[parity] := 0;
+  end;
   for t: slot_t do
     valid[t] := false;
     issued[t] := false;
@@ -527,7 +574,9 @@ begin
 
   undefine controller;
 
-  head_jump := false;
+  for parity: parity_t do
+    head_jump[parity] := false;
+  end;
   rptr_jump := false;
   wptr_jump := false;
 end;
@@ -535,8 +584,21 @@ end;
 -- PROPERTIES
 invariant "drained state is clean"
   drained() ->
-    (2*head = allocation_pointer & head_sync = head
+    ((forall parity: parity_t do
+        head[parity] = parity_count(allocation_pointer, parity)
+        & head_sample[parity] = head[parity] & head_sync[parity] = head[parity] end)
      & forall t: slot_t do !valid[t] & !issued[t] & !live[t] & isundefined(controller[t].address) end);
+
+-- Each copy of a head shows a value the head has had, and no head passes a slot that is not allocated.
+invariant "heads within the live slots"
+  core_state = CoreRun ->
+    forall parity: parity_t do
+      distance(parity_count(read_pointer, parity), head_sync[parity])
+        <= distance(parity_count(read_pointer, parity), head_sample[parity])
+      & distance(parity_count(read_pointer, parity), head_sample[parity])
+        <= distance(parity_count(read_pointer, parity), head[parity])
+      & distance(parity_count(read_pointer, parity), head[parity]) <= parity_live(parity)
+    end;
 
 invariant "credit within slots"
   credit() >= 0;
