@@ -149,6 +149,12 @@ JOBS = [
     Job("sweep", 48, 2, 0x000D000, 0x1050),
     Job("recovery", 37, 3, 0x000E000, 0x1051),
     Job("merge_stall", 32, 16, 0x000F000, 0x1052),
+    Job("stall_reuse", 32, 8, 0x0010000, 0x1053),
+    Job("pack_twelve", 12, 2, 0x0011000, 0x1054),
+    Job("pack_next", 16, 3, 0x0012000, 0x1055),
+    Job("pack_abort", 11, 2, 0x0013000, 0x1056),
+    Job("pack_eight", 8, 4, 0x0014000, 0x1057),
+    Job("slice_sixteen", 20, 16, 0x0015000, 0x1058),
 ]
 
 

@@ -54,6 +54,10 @@ module wfe_tb;
   localparam int LATE_EVERY = 113;
   localparam int STRAY_EVERY = 5;
   localparam int RELEASE_EDGES = 10;            // channel side leaves reset on this edge
+  localparam int STALL_CYCLES = 200;
+  localparam int OFFERED_STEPS = 12;            // STATUS reads spanning more than a flush and sweep
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int SYNCHRONIZER_EDGES = 2;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_JOB = 1;
@@ -62,11 +66,13 @@ module wfe_tb;
   localparam int LOAD_CLOSED = 0;
   localparam int LOAD_OPEN = 1;
   localparam int LOAD_UNKNOWN = 2;
+  localparam int LOAD_WAITING = 3;              // START written, not yet taken
 
   localparam int RES_HIGH = 0;
   localparam int RES_LOW = 1;
   localparam int RES_RANDOM = 2;
   localparam int RES_AT_CYCLE = 3;
+  localparam int RES_UNTIL = 4;
 
   // CLOCKS AND RESETS
 
@@ -155,6 +161,7 @@ module wfe_tb;
 
   string        test_name;
   logic [255:0] case_memory [1024];
+  logic [255:0] next_memory [1024];
   logic [255:0] act_memory [512];
   logic [255:0] res_memory [128];
   string        case_name;
@@ -175,20 +182,30 @@ module wfe_tb;
   logic         act_gaps;
   logic         job_loaded;
   int           load_state;
+  logic         start_pending;
+  longint       start_handshake_edge;
   int           res_count;
   int           res_taken;
   int           res_policy;
   longint       res_release_cycle;
+  int           res_limit;
   int           res_drops;
   logic         results_open;
-  logic         withdraw_allowed;
+  logic         stopping;                       // job stopped, its landings no longer counted
   longint       write_edge;
+  longint       response_edge;
+  longint       core_release_edge;
   longint       read_edge;
   longint       start_edge;
   longint       last_result_edge;
   longint       abort_edge;
   longint       trigger_edge;
   int           flush_distance;                 // drain trigger to READY seen
+  int           stall_channel;
+  logic [27:0]  stalled_address;
+  logic [6:0]   stalled_tag;
+  logic         watch_reuse;
+  logic         reuse_seen [CHANNELS];
   real          watchdog_ns;
   logic [31:0]  random_state;
 
@@ -343,6 +360,12 @@ module wfe_tb;
       .last_landing      (last_landing[channel])
     );
 
+    always @(posedge ch_strobe[channel]) begin
+      if (watch_reuse && channel == stall_channel && req_valid[channel] && req_ready[channel] && req_tag[channel] == stalled_tag) begin
+        reuse_seen[channel] = 1;
+      end
+    end
+
     // Edges are placed on an absolute grid so that the small frequency offset
     // between channels is kept exactly. The strobe leads each edge by one skew.
     initial begin
@@ -464,7 +487,15 @@ module wfe_tb;
       response_fire = axil_bvalid && axil_bready;
       if (response_fire && !(address_done && data_done)) fail($sformatf("write response to %h before the write was taken", address));
       if (response_fire && axil_bresp != 2'b00) fail($sformatf("write to %h answered %0d, not OKAY", address, axil_bresp));
-      if ((address_fire || data_fire) && (address_done || address_fire) && (data_done || data_fire)) write_edge = core_cycle;
+      if ((address_fire || data_fire) && (address_done || address_fire) && (data_done || data_fire)) begin
+        write_edge = core_cycle;
+        if (start_pending) begin
+          start_handshake_edge = core_cycle;
+          load_state = LOAD_OPEN;
+          start_pending = 0;
+        end
+      end
+      if (response_fire) response_edge = core_cycle;
       @(cfg_drive);
       if (address_fire) begin
         axil_awvalid = 0;
@@ -582,26 +613,35 @@ module wfe_tb;
     for (int beat = 0; beat < res_count; beat++) res_memory[beat] = case_memory[1 + 8 * job_slice + beat];
     res_taken = 0;
     results_open = 1;
-    withdraw_allowed = 0;
+    stopping = 0;
     job_loaded = 0;
-    load_state = LOAD_OPEN;
+    load_state = LOAD_WAITING;
+    start_pending = 1;
     channel_mode = MODE_JOB;
     job_number++;
     axil_write(REG_CTRL, CTRL_START);
     start_edge = write_edge;
   endtask
 
-  // Streams stop as software would stop them on an abort or a reset.
+  // Streams stop as software would stop them on an abort or a reset. A
+  // result beat offered before the abort stays and is still checked, so
+  // results stay open until READY or a core reset.
   task automatic stop_streams();
     act_valid = 0;
     act_enabled = 0;
     load_state = LOAD_UNKNOWN;
-    results_open = 0;
-    withdraw_allowed = 1;
+    stopping = 1;
     channel_mode = MODE_FREE;
   endtask
 
-  // Once FLUSH is seen, it must read high on every poll until READY
+  task automatic assert_core_reset();
+    core_rst_n = 0;
+    results_open = 0;
+  endtask
+
+  // Once FLUSH is seen, it must read high on every poll until READY. At
+  // READY no request may be shown or unanswered, and none may follow
+  // before the next START.
   task automatic wait_ready(input string what);
     logic [31:0] data;
     logic        flush_seen;
@@ -610,6 +650,13 @@ module wfe_tb;
       axil_read(REG_STATUS, data);
       if ((data & (STATUS_IDLE | STATUS_BUSY | STATUS_FLUSH)) == STATUS_IDLE) begin
         if (load_state == LOAD_UNKNOWN) load_state = LOAD_CLOSED;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+          if (req_valid[channel] || outstanding[channel] != 0) begin
+            fail($sformatf("%s: READY with channel %0d showing %0d and %0d requests unanswered", what, channel, req_valid[channel], outstanding[channel]));
+          end
+        end
+        results_open = 0;
+        channel_mode = MODE_IDLE;
         return;
       end
       if (flush_seen && (data & (STATUS_READY | STATUS_FLUSH)) == 0) fail($sformatf("%s: STATUS reads %h, FLUSH fell before READY rose", what, data));
@@ -642,7 +689,6 @@ module wfe_tb;
   task automatic finish_job(input logic check_done = 1);
     logic [31:0] data;
     longint      cycles;
-    int          pads;
     wait_results();
     if (check_done) poll(REG_EVENTS, EVENTS_DONE, EVENTS_DONE, {job_name, ": DONE"});
     wait_ready({job_name, ": READY after the job"});
@@ -650,7 +696,7 @@ module wfe_tb;
     channel_mode = MODE_IDLE;
     if (!job_loaded) fail($sformatf("%s: job ended with %0d of %0d activation beats taken", job_name, act_taken, act_count));
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (beats_requested[channel] != job_rows * job_slice || rows_landed[channel] != job_rows || outstanding[channel] != 0 || requests[channel] % 2 != 0) begin
+      if (beats_requested[channel] != job_rows * job_slice || requests[channel] != beats_requested[channel] || rows_landed[channel] != job_rows || outstanding[channel] != 0) begin
         fail($sformatf("%s: channel %0d beats_requested %0d beats in %0d requests, %0d rows landed, %0d outstanding", job_name, channel, beats_requested[channel], requests[channel], rows_landed[channel], outstanding[channel]));
       end
     end
@@ -660,9 +706,7 @@ module wfe_tb;
     if (longint'(data) < cycles - JOB_CYCLES_TOLERANCE || longint'(data) > cycles + JOB_CYCLES_TOLERANCE) begin
       fail($sformatf("%s: JOB_CYCLES reads %0d, bench counted %0d", job_name, data, cycles));
     end
-    pads = 0;
-    for (int channel = 0; channel < CHANNELS; channel++) pads += requests[channel] - beats_requested[channel];
-    $display("%0.3f ns: %s done, %0d rows, JOB_CYCLES %0d against %0d counted, %0d pads", $realtime, job_name, job_rows, data, cycles, pads);
+    $display("%0.3f ns: %s done, %0d rows, JOB_CYCLES %0d against %0d counted", $realtime, job_name, job_rows, data, cycles);
   endtask
 
   // The resets rise before they fall so that a two-state run with random
@@ -716,10 +760,12 @@ module wfe_tb;
     if (!core_rst_n && core_reset_edges > 0 && (act_ready || res_valid)) fail("act_ready or res_valid high during the core reset");
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
 
-    if (act_ready && core_rst_n && (load_state == LOAD_CLOSED || (load_state == LOAD_OPEN && act_taken >= act_count))) begin
+    // The load phase opens in the cycle after the START write is taken
+    if (act_ready && core_rst_n && (load_state == LOAD_CLOSED || load_state == LOAD_WAITING || (load_state == LOAD_OPEN && (act_taken >= act_count || core_cycle <= start_handshake_edge)))) begin
       fail($sformatf("act_ready high outside the load phase (%0d of %0d beats taken)", act_taken, act_count));
     end
     if (act_fire) begin
+      if (load_state == LOAD_WAITING || (load_state == LOAD_OPEN && core_cycle <= start_handshake_edge)) fail("activation beat taken before the START write");
       if (load_state != LOAD_OPEN) fail("activation beat taken outside the load phase");
       act_taken++;
       if (act_taken == act_count) begin
@@ -728,12 +774,14 @@ module wfe_tb;
       end
     end
 
-    if (res_held && !withdraw_allowed && !(res_valid && res_data == res_held_data)) fail("result beat withdrawn or changed before it was taken");
+    // Only a core reset may withdraw an offered beat
+    if (res_held && core_rst_n && !(res_valid && res_data == res_held_data)) fail("result beat withdrawn or changed before it was taken");
     res_held = res_valid && !res_ready && core_rst_n;
     res_held_data = res_data;
+    if (res_valid && core_rst_n && !results_open) fail("result beat offered with no job running");
 
     // No beat may leave before every weight beat of its rows has landed.
-    if (res_valid && results_open) begin
+    if (res_valid && results_open && !stopping) begin
       rows_needed = 8 * res_taken + 8 < job_rows ? 8 * res_taken + 8 : job_rows;
       for (int channel = 0; channel < CHANNELS; channel++) begin
         if (rows_landed[channel] < rows_needed) begin
@@ -788,6 +836,7 @@ module wfe_tb;
       RES_HIGH: res_ready = 1;
       RES_LOW: res_ready = 0;
       RES_AT_CYCLE: res_ready = core_cycle >= res_release_cycle;
+      RES_UNTIL: res_ready = res_taken < res_limit;
       default: begin
         if (res_valid && !res_valid_before && res_ready && next_random() % 4 != 0) begin
           res_ready = 0;
@@ -996,6 +1045,8 @@ module wfe_tb;
       if (outcome[step] < outcome[step - 1]) fail($sformatf("DONE lost at step %0d of the clear sweep", step));
     end
     clear_events(EVENTS_DONE, "after the sweep");
+
+    check_partial_last_beat();
   endtask
 
   task automatic wait_quiet(input int cycles);
@@ -1092,17 +1143,25 @@ module wfe_tb;
   endtask
 
   // The next job's first activation beat and registers are offered while
-  // the current job streams, and must wait for its START.
+  // the current job streams, and must wait for its START. SLICE changes
+  // from 64 to 16 in the first load phase, which must still take 512 beats.
   task automatic test_slices();
     reset_all();
     load_case("slice_wide");
+    wait_core(20);
     start_job();
-    while (load_state == LOAD_OPEN) @(core_drive);
+    while (act_taken < 64) @(core_drive);
+    configure_from("slice_sixteen");
+    while (load_state != LOAD_CLOSED) @(core_drive);
+    load_case("slice_sixteen");
+    finish_job();
+    start_job(0);
+    while (load_state != LOAD_CLOSED) @(core_drive);
     load_case("slice_narrow");
     configure_job();
     finish_job();
     start_job(0);
-    while (load_state == LOAD_OPEN) @(core_drive);
+    while (load_state != LOAD_CLOSED) @(core_drive);
     load_case("slice_odd");
     configure_job();
     finish_job();
@@ -1110,9 +1169,10 @@ module wfe_tb;
     finish_job();
   endtask
 
-  // A START written during the core reset is lost. The reset ends two core
-  // edges after the pin rises, and an EVENTS read and a START follow in the
-  // first cfg cycle after that, while the flush still holds READY low.
+  // The reset ends two core edges after the pin rises, and an EVENTS read
+  // and a START follow in the first cfg cycle after that. The flush and
+  // sweep still hold READY low, so the START is rejected and no job starts,
+  // although the next vector waits on the activation port.
   task automatic test_reset_core();
     reset_all();
     load_case("core_first");
@@ -1122,11 +1182,9 @@ module wfe_tb;
     stop_streams();
     @(core_drive);
     #(0.3 * period);
-    core_rst_n = 0;
+    assert_core_reset();
     load_case("core_second");
-    @(cfg_drive);
-    axil_write(REG_CTRL, CTRL_START);
-    wait_core(6);
+    wait_core(8);
     @(cfg_drive);
     core_rst_n = 1;
     load_state = LOAD_CLOSED;
@@ -1142,7 +1200,8 @@ module wfe_tb;
 
     start_job();
     finish_job();
-    clear_events(EVENTS_DONE, "before the sweeps");
+    clear_events(EVENTS_DONE, "after the first core reset");
+    check_start_in_core_reset();
 
     measure_flush_end();
     sweep_channel_in_core_flush();
@@ -1324,12 +1383,199 @@ module wfe_tb;
     load_case("abort_second");
     start_job();
     finish_job();
-    clear_events(EVENTS_DONE, "before the sweeps");
+    clear_events(EVENTS_DONE, "after the full jobs");
+
+    check_stalled_request(5, 0, "abort_third");
+    check_stalled_request(2, 1, "stall_reuse");
+    check_abort_with_result_offered();
 
     measure_flush_end();
     sweep_double_abort();
     sweep_channel_in_flush();
     sweep_at_flush_end(0);
+  endtask
+
+  // HELD WRITES, STALLED REQUESTS AND OFFERED RESULTS
+
+  // CTRL written in a core reset gets no response until the reset has
+  // ended, and its START then acts and is rejected. ROWS, SLICE and WBASE
+  // are answered in the reset and serve the next job.
+  task automatic check_start_in_core_reset();
+    load_case("core_second");
+    @(core_drive);
+    #(0.3 * period);
+    assert_core_reset();
+    wait_core(4);
+    configure_job();
+    fork
+      axil_write(REG_CTRL, CTRL_START);
+      begin
+        wait_core(CORE_RESET_CYCLES);
+        @(cfg_drive);
+        core_rst_n = 1;
+        core_release_edge = core_cycle;
+      end
+    join
+    if (response_edge <= core_release_edge + SYNCHRONIZER_EDGES) begin
+      fail($sformatf("START written in the core reset answered at core edge %0d, before the reset ended (pin released after edge %0d)", response_edge, core_release_edge));
+    end
+    expect_register(REG_EVENTS, EVENTS_ALL, EVENTS_REJECTED, "EVENTS after a START held through the core reset");
+    expect_register(REG_STATUS, STATUS_READY | STATUS_BUSY, 0, "STATUS after a START held through the core reset");
+    wait_ready("READY after the core reset with a START held");
+    clear_events(EVENTS_REJECTED, "after the START held through the core reset");
+
+    start_job(0);
+    finish_job();
+    clear_events(EVENTS_DONE, "after the START held through the core reset");
+  endtask
+
+  task automatic wait_offered(input int beat);
+    for (int cycle = 0; cycle < JOB_TIMEOUT; cycle++) begin
+      if (res_valid && res_taken == beat) return;
+      @(core_drive);
+    end
+    fail($sformatf("%s: result beat %0d never offered", job_name, beat));
+  endtask
+
+  task automatic wait_landed();
+    logic complete;
+    for (int cycle = 0; cycle < JOB_TIMEOUT; cycle++) begin
+      complete = 1;
+      for (int channel = 0; channel < CHANNELS; channel++) begin
+        if (rows_landed[channel] < job_rows) complete = 0;
+      end
+      if (complete) return;
+      @(core_drive);
+    end
+    fail($sformatf("%s: weight beats never all landed", job_name));
+  endtask
+
+  // Writes the registers of a case without touching the activation stream,
+  // so they can change in the load phase of the running job.
+  task automatic configure_from(input string name);
+    logic [255:0] header;
+    for (int line = 0; line < 1024; line++) next_memory[line] = '0;
+    $readmemh({"tests/cases/", name, ".hex"}, next_memory);
+    header = next_memory[0];
+    if ($isunknown(header) || header[15:0] == 0 || header[31:16] == 0) fail({"tests/cases/", name, ".hex is missing or empty"});
+    axil_write(REG_ROWS, {16'h0, header[15:0]});
+    axil_write(REG_SLICE, {16'h0, header[31:16]});
+    axil_write(REG_WBASE, {4'h0, header[59:32]});
+    configured_case = name;
+  endtask
+
+  // Channel N stops taking requests until everything it took is answered,
+  // so ABORT finds one request shown with none outstanding. The request
+  // must stay unchanged through 200 cycles of stall and its beat must land
+  // before READY. With hold_answer the beat is kept back past the merge sweep. The
+  // next job is long enough to reuse every tag, the stalled one included.
+  task automatic check_stalled_request(input int channel, input logic hold_answer, input string next_case);
+    int waited;
+    load_case("abort_first");
+    res_policy = RES_HIGH;
+    start_job();
+    wait_traffic(8, 0);
+    channel_hold[channel] = 1;
+    waited = 0;
+    while (!(req_valid[channel] && outstanding[channel] == 0)) begin
+      @(core_drive);
+      waited++;
+      if (waited > JOB_TIMEOUT) fail($sformatf("channel %0d never showed a request with none outstanding", channel));
+    end
+    stall_channel = channel;
+    stalled_address = req_addr[channel];
+    stalled_tag = req_tag[channel];
+    $display("%0.3f ns: channel %0d stalled on request %h tag %0d", $realtime, channel, stalled_address, stalled_tag);
+
+    stop_streams();
+    axil_write(REG_CTRL, CTRL_ABORT);
+    wait_core(STALL_CYCLES);
+    expect_register(REG_STATUS, STATUS_READY | STATUS_FLUSH, STATUS_FLUSH, "STATUS with a request stalled in the abort");
+    if (!(req_valid[channel] && req_addr[channel] == stalled_address && req_tag[channel] == stalled_tag)) begin
+      fail($sformatf("channel %0d request %h tag %0d not shown after the stall", channel, stalled_address, stalled_tag));
+    end
+    channel_hold_response[channel] = hold_answer;
+    channel_hold[channel] = 0;
+    waited = 0;
+    while (outstanding[channel] == 0) begin
+      @(core_drive);
+      waited++;
+      if (waited > JOB_TIMEOUT) fail($sformatf("channel %0d request never taken after the stall", channel));
+    end
+    if (hold_answer) begin
+      wait_core(SWEEP_CYCLES + RELEASE_MARGIN + 100);
+      expect_register(REG_STATUS, STATUS_READY | STATUS_FLUSH, STATUS_FLUSH, "STATUS with the stalled request unanswered");
+      channel_hold_response[channel] = 0;
+    end
+    wait_ready($sformatf("READY after the stall on channel %0d", channel));
+    clear_events(EVENTS_ABORTED, "after ABORT with a request stalled");
+
+    load_case(next_case);
+    reuse_seen[channel] = 0;
+    watch_reuse = 1;
+    start_job();
+    finish_job();
+    watch_reuse = 0;
+    if (!reuse_seen[channel]) fail($sformatf("%s never reused tag %0d on channel %0d, so a stale beat went unchecked", job_name, stalled_tag, channel));
+    clear_events(EVENTS_DONE, "after the job behind the stall");
+  endtask
+
+  // The last beat of a 12-row job carries rows 8 to 11 and four zero lanes.
+  // It is held on the port, and DONE must wait for its transfer. The next
+  // job is written meanwhile and starts as soon as READY is seen.
+  task automatic check_partial_last_beat();
+    load_case("pack_twelve");
+    res_limit = (case_rows + 7) / 8 - 1;
+    res_policy = RES_UNTIL;
+    start_job();
+    wait_offered(res_limit);
+    wait_core(40);
+    if (res_data[255:128] != '0) fail($sformatf("%s: lanes beyond the last row offered as %h", job_name, res_data[255:128]));
+    expect_register(REG_EVENTS, EVENTS_DONE, 0, "DONE with the last beat offered and not taken");
+    expect_register(REG_STATUS, STATUS_READY | STATUS_BUSY, STATUS_BUSY, "STATUS with the last beat offered");
+    load_case("pack_next");
+    configure_job();
+    res_policy = RES_HIGH;
+    finish_job();
+    start_job(0);
+    finish_job();
+    clear_events(EVENTS_DONE, "after the partial last beat");
+  endtask
+
+  // An 11-row job is aborted with beat 0 offered and rows 8 to 10 in the
+  // packer. Beat 0 must stay, unchanged, through more than a flush and
+  // sweep, and READY must wait for its transfer. The packed rows are
+  // dropped, so no beat may follow it, and the next job's first beat holds
+  // its own rows alone.
+  task automatic check_abort_with_result_offered();
+    int waited;
+    load_case("pack_abort");
+    res_policy = RES_LOW;
+    start_job();
+    wait_offered(0);
+    wait_landed();
+    wait_core(100);
+    stop_streams();
+    axil_write(REG_CTRL, CTRL_ABORT);
+    for (int step = 0; step < OFFERED_STEPS; step++) begin
+      expect_register(REG_STATUS, STATUS_READY | STATUS_FLUSH, STATUS_FLUSH, "STATUS with a result beat offered after ABORT");
+      wait_core(50);
+    end
+    res_policy = RES_HIGH;
+    waited = 0;
+    while (res_taken == 0) begin
+      @(core_drive);
+      waited++;
+      if (waited > JOB_TIMEOUT) fail("result beat offered at ABORT never taken");
+    end
+    results_open = 0;
+    wait_ready("READY after the offered beat was taken");
+    clear_events(EVENTS_ABORTED, "after ABORT with a result beat offered");
+
+    load_case("pack_eight");
+    start_job();
+    finish_job();
+    clear_events(EVENTS_DONE, "after the job behind the offered beat");
   endtask
 
   // FLUSH AND RESET SWEEPS
@@ -1345,7 +1591,7 @@ module wfe_tb;
 
   task automatic abort_sweep_job(input int held_channel);
     stop_streams();
-    res_policy = RES_LOW;
+    res_policy = RES_RANDOM;
     if (held_channel >= 0) channel_hold_response[held_channel] = 1;
     axil_write(REG_CTRL, CTRL_ABORT);
     abort_edge = write_edge;
@@ -1386,7 +1632,7 @@ module wfe_tb;
   task automatic pulse_core(input real phase);
     @(core_drive);
     #(phase * period);
-    core_rst_n = 0;
+    assert_core_reset();
     wait_core(4);
     @(cfg_drive);
     core_rst_n = 1;
@@ -1486,7 +1732,7 @@ module wfe_tb;
     for (int step = 0; step < 16; step++) begin
       start_sweep_job(8 + 4 * (step % 8));
       stop_streams();
-      res_policy = RES_LOW;
+      res_policy = RES_RANDOM;
       phase = skew + (step % 8) * (channel_cycle[3] - 2.0 * skew) / 8.0;
       @(posedge ch_clk[3]);
       #(phase);
@@ -1569,7 +1815,7 @@ module wfe_tb;
       start_job(configured_case != "sweep");
       wait_until(start_edge + offset);
       stop_streams();
-      res_policy = RES_LOW;
+      res_policy = RES_RANDOM;
       pulse_channel(3, sweep_phase(step));
       poll(REG_STATUS, STATUS_BUSY, 0, "BUSY after a channel reset while issuing");
       wait_ready($sformatf("READY after a channel reset %0d cycles after START", offset));
@@ -1620,6 +1866,7 @@ module wfe_tb;
       channel_stray[channel] = 0;
       channel_late_every[channel] = 0;
       channel_stray_every[channel] = 0;
+      reuse_seen[channel] = 0;
     end
     core_run = 1;
     shift_clocking = 0;
@@ -1643,8 +1890,17 @@ module wfe_tb;
     res_policy = RES_HIGH;
     res_release_cycle = 0;
     res_drops = 0;
+    res_limit = 0;
     results_open = 0;
-    withdraw_allowed = 0;
+    stopping = 0;
+    start_pending = 0;
+    start_handshake_edge = 0;
+    response_edge = 0;
+    core_release_edge = 0;
+    stall_channel = -1;
+    stalled_address = '0;
+    stalled_tag = '0;
+    watch_reuse = 0;
     res_held = 0;
     core_reset_edges = 0;
     cfg_reset_edges = 0;

@@ -31,9 +31,9 @@ module wfe_tb_channel (
   input  logic [31:0]  job_seed,
   output int           active_job,
   output int           rows_landed,      // leading rows with every beat landed
-  output int           beats_landed,     // pads excluded
+  output int           beats_landed,
   output int           max_row,
-  output int           beats_requested,  // pads excluded
+  output int           beats_requested,
   output int           requests,
   output int           outstanding,
   output int           ready_drops,
@@ -53,7 +53,7 @@ module wfe_tb_channel (
     logic [6:0]  tag;
     logic [31:0] seed;
     real         due;
-    int          row;                    // -1 for a pad or a beat of no job
+    int          row;                    // -1 for a beat of no job
     int          job;
   } request_t;
 
@@ -177,8 +177,8 @@ module wfe_tb_channel (
     copy_due = 0;
   endtask
 
-  // Requests of a job must follow the rows in order. A pad repeats the last
-  // address of a row and may only complete a pair of slots.
+  // Every request of a job is the next weight beat of its rows, so an
+  // address repeated within a burst is an error.
   task automatic accept(input logic [27:0] address, input logic [6:0] tag);
     logic [27:0] expected;
     int          row;
@@ -189,15 +189,16 @@ module wfe_tb_channel (
       fail($sformatf("request for %h with no job running", address));
     end else if (mode == MODE_JOB) begin
       expected = job_wbase + 28'(beats_requested);
-      if (beats_requested < job_rows * job_slice && address == expected) begin
-        row = beats_requested / job_slice;
-        if (row > max_row) max_row = row;
-        beats_requested++;
-      end else if (requests % 2 == 1 && beats_requested > 0 && beats_requested % job_slice == 0 && address == last_address) begin
-        row = -1;
-      end else begin
+      if (requests > 0 && address == last_address) begin
+        fail($sformatf("request %0d of the job repeats address %h", requests, address));
+      end else if (beats_requested >= job_rows * job_slice) begin
+        fail($sformatf("request for %h after the last beat of the job", address));
+      end else if (address != expected) begin
         fail($sformatf("request for %h, expected %h (request %0d of the job)", address, expected, requests));
       end
+      row = beats_requested / job_slice;
+      if (row > max_row) max_row = row;
+      beats_requested++;
       requests++;
       last_address = address;
     end
