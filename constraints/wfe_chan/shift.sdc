@@ -51,12 +51,14 @@ set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync ;# asynch
 # CLOCK CROSSINGS
 # Both clock pins take scan_clk here, but at the top the channel pin comes
 # through its mux and a delay chain and the core pin through the core tree.
-# The chain balances the two pins only to within about 60 ps, so every path
-# between the two halves keeps that much hold margin.
+# The two paths part at the scan clock pin, so the top adds its own 5% of
+# derate on some 400 to 650 ps of tree to whatever skew its chain leaves.
+# Flat timing of the routed hierarchy missed hold by up to 46 ps with 60 ps
+# of margin here (R9b), so every path between the two halves keeps 120 ps.
 set core_to_channel_sources [get_cells -hierarchical {u_request_fifo.wptr_gray* u_flush.flush_request* u_request_fifo.entries*}]
 set core_to_channel_ends [get_cells -hierarchical {u_request_fifo.u_write_pointer_sync.stage_first* u_flush.u_request_sync.stage_first* u_request_port.req_addr* u_request_port.req_tag*}]
 set channel_to_core_sources [get_cells -hierarchical {u_response.head_even_gray* u_response.head_odd_gray* u_request_fifo.rptr_gray* u_flush.channel_flushed* release_count*}]
 set channel_to_core_ends [get_cells -hierarchical {u_reorder_read.u_head_even_sync.stage_first* u_reorder_read.u_head_odd_sync.stage_first* u_request_fifo.u_read_pointer_sync.stage_first* u_flush.u_flushed_sync.stage_first* u_flush.u_channel_up_sync.stage_first*}]
 
-set_min_delay 60 -from $core_to_channel_sources -to $core_to_channel_ends ;# top's pin balance in shift mode
-set_min_delay 60 -from $channel_to_core_sources -to $channel_to_core_ends ;# top's pin balance in shift mode
+set_min_delay 120 -from $core_to_channel_sources -to $core_to_channel_ends ;# top's pin balance in shift mode
+set_min_delay 120 -from $channel_to_core_sources -to $channel_to_core_ends ;# top's pin balance in shift mode

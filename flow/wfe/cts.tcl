@@ -80,10 +80,9 @@ delay_chain [get_name [get_nets -of_objects [mux_output $cfg_mux]]] {} $cfg_mux 
 # In shift mode both clock pins of a partition take scan_clk, the core pin at
 # the end of the core tree and the channel pin through its mux and driver,
 # well ahead of the core pin. The partition's crossings have no exceptions in
-# that mode, and it allows its channel pin up to 120 ps after its core pin, so
-# each channel mux gets its scan clock through a chain that brings the channel
-# pin to the core pin's arrival. The functional clocks do not pass these
-# chains.
+# that mode, only a hold margin for this balance, so each channel mux gets its
+# scan clock through a chain that brings the channel pin to the core pin's
+# arrival. The functional clocks do not pass these chains.
 set_mode shift
 foreach channel {0 1 2 3 4 5 6 7} {
     set mux [clock_mux ch_clk$channel]

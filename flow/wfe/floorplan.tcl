@@ -4,6 +4,51 @@ read_libraries slow
 read_verilog $build_dir/synth.v
 link_design $top_module
 
+# CLOCK MUXES
+# Synthesis builds each scan clock mux as an OA222 with a consensus term,
+# scan_clk or the functional clock, beside its two select terms. The select is
+# static, so the term adds nothing, but it gives each clock a second arc into
+# the output. Timing takes the faster arc for a launch and the slower for a
+# capture, 67 ps apart at FF, and flat timing across the partitions failed on
+# it. Both inputs of that term are tied high.
+set block [ord::get_db_block]
+set scan_net [[$block findBTerm $scan_clock_port] getNet]
+set tie_master [[ord::get_db] findMaster [lindex $tie_high_cell 0]]
+set clock_mux_count 0
+foreach port [concat core_clk cfg_clk [lmap channel {0 1 2 3 4 5 6 7} {set port ch_clk$channel}]] {
+    set clock_net [[$block findBTerm $port] getNet]
+    set muxes {}
+    foreach iterm [$clock_net getITerms] {
+        set mux [$iterm getInst]
+        if {[string match OA222* [[$mux getMaster] getName]] && $mux ni $muxes} {
+            lappend muxes $mux
+        }
+    }
+    set terms {}
+    foreach mux $muxes {
+        foreach term {A B C} {
+            set nets [lmap pin {1 2} {[$mux findITerm $term$pin] getNet}]
+            if {$scan_net in $nets && $clock_net in $nets} {
+                lappend terms $mux $term
+            }
+        }
+    }
+    if {[llength $terms] != 2} {
+        error "clock mux: no single OA222 with a consensus term of $port and $scan_clock_port"
+    }
+    lassign $terms mux term
+    set tie [odb::dbInst_create $block $tie_master [$mux getName]_consensus_tie]
+    set tie_net [odb::dbNet_create $block [$mux getName]_consensus_high]
+    [$tie findITerm [lindex $tie_high_cell 1]] connect $tie_net
+    foreach pin {1 2} {
+        set input [$mux findITerm $term$pin]
+        $input disconnect
+        $input connect $tie_net
+    }
+    incr clock_mux_count
+}
+puts "clock muxes: consensus term tied high in $clock_mux_count"
+
 # GRID
 # Partition corners sit on a common multiple of the site width and the M3 and
 # M5 pitches, so that the partitions' pins land on the top's tracks.
