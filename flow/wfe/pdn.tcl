@@ -13,8 +13,12 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $bus_strap_pitch -offset 0.513
+
+# At an offset of 2.0 um a VSS strap ended 4 nm over the west end of
+# u_chan1's pins, too little for a via. At 1.916 um every strap that crosses
+# a pin end overlaps it by at least 0.13 um.
 add_pdn_stripe -grid core_grid -layer M7 -width $strap_width -spacing [expr {$strap_pitch / 2 - $strap_width}] \
-    -pitch $strap_pitch -offset 2.0
+    -pitch $strap_pitch -offset 1.916
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset 2.0
 add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \

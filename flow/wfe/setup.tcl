@@ -47,22 +47,24 @@ set edge_margin 2.0
 
 # POWER
 # Bumps sit on a 40 um checkerboard, VDD and VSS alternating, so each rail
-# has one bump per 3,200 um2, about 14 mA at the partitions' 3 W/mm2 and
-# 0.7 V. M8 and M9 straps repeat every 8 um for each rail, so a 16 um pad
-# always covers two straps of its own rail. With M9 at 0.4 ohm a square the
-# mesh is about 2 ohm a square for each rail, and a bump fed over its pad
-# drops about 14 mA x 2 / 2 pi x ln(57 / 16), near 6 mV or 0.8%, before the
-# vias and M7.
+# has one bump per 3,200 um2. M9 straps repeat every 6 um for each rail, so a
+# 16 um pad always covers two or three straps of its own rail.
 set bump_pitch 40.0
 set bump_pad 16.0
 set bump_points 3
-set mesh_pitch 8.0
-set mesh_width 1.6
+
+# Most of the partitions' drop is spread in the M8 and M9 mesh between the
+# bumps, and neither layer carries signals, so both straps are 2 um wide, the
+# widest the rules allow, at the 1 um spacing that wide metal needs. With
+# 1.6 um straps every 8 um the trial read 2.14% on VDD at u_chan3, and with
+# these 1.54% there and 1.73% on VSS at u_chan4.
+set mesh_pitch 6.0
+set mesh_width 2.0
 
 # Sign-off feeds each partition's current into the middle of each of its M6
-# supply pins, so the drop along those pins to the nearest M7 strap decides
-# the block's drop. M7 straps every 2.7 um for each rail keep that path
-# short. At 10.8 um the partitions' supply dropped 3.8%.
+# supply pins, and from there it runs along the pin to the nearest M7 strap.
+# M7 straps every 2.7 um for each rail keep that path short. At 10.8 um the
+# partitions' supply dropped 3.8%.
 set strap_pitch 2.7
 set strap_width 0.544
 
