@@ -111,3 +111,43 @@ estimates. A record follows for each run that decided something.
      - 0
      - n/a
      - IR 3.77% fails; ports, crossings and allowances open (working tree after 2910d01)
+   * - M2
+     - model
+     - Murphi, two heads
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - reorder 27,352,712 states in 99 s, every check fails on a planted fault
+   * - R9
+     - wfe_chan
+     - whole sign-off: PASS
+     - func SS +43.6
+     - 0
+     - +9.0 (func FF)
+     - 0
+     - 0
+     - 54.4%
+     - two heads, held result beats and core writes; 60 ps shift margin on the crossings
+   * - R9a
+     - wfe
+     - routed trial
+     - core +4.2
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - n/a
+     - channel pin drivers; flat shift hold -38.8 SS, -58.5 FF
+   * - R9b
+     - wfe
+     - routed trial
+     - core +10.9
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+     - mux consensus term tied; flat shift hold -35.8 SS, -45.9 FF

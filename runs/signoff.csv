@@ -1,15 +1,15 @@
 name,figure,value
 wfe_chan,bench_weight_gbps,201.1
-wfe_chan,cell_area_um2,2286.7
+wfe_chan,cell_area_um2,2305.03
 wfe_chan,core_area_um2,9235.26
 wfe_chan,die_area_um2,9659.83
-wfe_chan,excepted_endpoints,122
-wfe_chan,exceptions,25
-wfe_chan,hold_slack_ns,0.009262
+wfe_chan,excepted_endpoints,196
+wfe_chan,exceptions,27
+wfe_chan,hold_slack_ns,0.009365
 wfe_chan,max_delays_ns,0.8
 wfe_chan,period_ns,1
-wfe_chan,power_mw,43.422
-wfe_chan,setup_slack_ns,0.055951
-wfe_chan,synth_cells,13055
-wfe_chan,timed_endpoints,17258
-wfe_chan,wire_length_um,120438
+wfe_chan,power_mw,43.4507
+wfe_chan,setup_slack_ns,0.048336
+wfe_chan,synth_cells,12986
+wfe_chan,timed_endpoints,17078
+wfe_chan,wire_length_um,121665

@@ -1,564 +1,753 @@
 # Written by make top-power-sources from the bumps of the top floorplan.
 [power]
 sources.VDD = [
-    ["M9", 23.080, 14.666],
-    ["M9", 23.080, 20.000],
-    ["M9", 23.080, 25.333],
-    ["M9", 15.080, 14.666],
-    ["M9", 15.080, 20.000],
-    ["M9", 15.080, 25.333],
-    ["M9", 23.080, 94.666],
-    ["M9", 23.080, 100.000],
-    ["M9", 23.080, 105.333],
-    ["M9", 15.080, 94.666],
-    ["M9", 15.080, 100.000],
-    ["M9", 15.080, 105.333],
-    ["M9", 23.080, 174.666],
-    ["M9", 23.080, 180.000],
-    ["M9", 23.080, 185.333],
-    ["M9", 15.080, 174.666],
-    ["M9", 15.080, 180.000],
-    ["M9", 15.080, 185.333],
-    ["M9", 63.080, 54.666],
-    ["M9", 63.080, 60.000],
-    ["M9", 63.080, 65.333],
-    ["M9", 55.080, 54.666],
-    ["M9", 55.080, 60.000],
-    ["M9", 55.080, 65.333],
-    ["M9", 63.080, 134.666],
-    ["M9", 63.080, 140.000],
-    ["M9", 63.080, 145.333],
-    ["M9", 55.080, 134.666],
-    ["M9", 55.080, 140.000],
-    ["M9", 55.080, 145.333],
-    ["M9", 63.080, 214.666],
-    ["M9", 63.080, 220.000],
-    ["M9", 63.080, 225.333],
-    ["M9", 55.080, 214.666],
-    ["M9", 55.080, 220.000],
-    ["M9", 55.080, 225.333],
-    ["M9", 103.080, 14.666],
-    ["M9", 103.080, 20.000],
-    ["M9", 103.080, 25.333],
-    ["M9", 95.080, 14.666],
-    ["M9", 95.080, 20.000],
-    ["M9", 95.080, 25.333],
-    ["M9", 103.080, 94.666],
-    ["M9", 103.080, 100.000],
-    ["M9", 103.080, 105.333],
-    ["M9", 95.080, 94.666],
-    ["M9", 95.080, 100.000],
-    ["M9", 95.080, 105.333],
-    ["M9", 103.080, 174.666],
-    ["M9", 103.080, 180.000],
-    ["M9", 103.080, 185.333],
-    ["M9", 95.080, 174.666],
-    ["M9", 95.080, 180.000],
-    ["M9", 95.080, 185.333],
-    ["M9", 143.080, 54.666],
-    ["M9", 143.080, 60.000],
-    ["M9", 143.080, 65.333],
-    ["M9", 135.080, 54.666],
-    ["M9", 135.080, 60.000],
-    ["M9", 135.080, 65.333],
-    ["M9", 143.080, 134.666],
-    ["M9", 143.080, 140.000],
-    ["M9", 143.080, 145.333],
-    ["M9", 135.080, 134.666],
-    ["M9", 135.080, 140.000],
-    ["M9", 135.080, 145.333],
-    ["M9", 143.080, 214.666],
-    ["M9", 143.080, 220.000],
-    ["M9", 143.080, 225.333],
-    ["M9", 135.080, 214.666],
-    ["M9", 135.080, 220.000],
-    ["M9", 135.080, 225.333],
-    ["M9", 183.080, 14.666],
-    ["M9", 183.080, 20.000],
-    ["M9", 183.080, 25.333],
-    ["M9", 175.080, 14.666],
-    ["M9", 175.080, 20.000],
-    ["M9", 175.080, 25.333],
-    ["M9", 183.080, 94.666],
-    ["M9", 183.080, 100.000],
-    ["M9", 183.080, 105.333],
-    ["M9", 175.080, 94.666],
-    ["M9", 175.080, 100.000],
-    ["M9", 175.080, 105.333],
-    ["M9", 183.080, 174.666],
-    ["M9", 183.080, 180.000],
-    ["M9", 183.080, 185.333],
-    ["M9", 175.080, 174.666],
-    ["M9", 175.080, 180.000],
-    ["M9", 175.080, 185.333],
-    ["M9", 223.080, 54.666],
-    ["M9", 223.080, 60.000],
-    ["M9", 223.080, 65.333],
-    ["M9", 215.080, 54.666],
-    ["M9", 215.080, 60.000],
-    ["M9", 215.080, 65.333],
-    ["M9", 223.080, 134.666],
-    ["M9", 223.080, 140.000],
-    ["M9", 223.080, 145.333],
-    ["M9", 215.080, 134.666],
-    ["M9", 215.080, 140.000],
-    ["M9", 215.080, 145.333],
-    ["M9", 223.080, 214.666],
-    ["M9", 223.080, 220.000],
-    ["M9", 223.080, 225.333],
-    ["M9", 215.080, 214.666],
-    ["M9", 215.080, 220.000],
-    ["M9", 215.080, 225.333],
-    ["M9", 263.080, 14.666],
-    ["M9", 263.080, 20.000],
-    ["M9", 263.080, 25.333],
-    ["M9", 255.080, 14.666],
-    ["M9", 255.080, 20.000],
-    ["M9", 255.080, 25.333],
-    ["M9", 263.080, 94.666],
-    ["M9", 263.080, 100.000],
-    ["M9", 263.080, 105.333],
-    ["M9", 255.080, 94.666],
-    ["M9", 255.080, 100.000],
-    ["M9", 255.080, 105.333],
-    ["M9", 303.080, 54.666],
-    ["M9", 303.080, 60.000],
-    ["M9", 303.080, 65.333],
-    ["M9", 295.080, 54.666],
-    ["M9", 295.080, 60.000],
-    ["M9", 295.080, 65.333],
-    ["M9", 343.080, 14.666],
-    ["M9", 343.080, 20.000],
-    ["M9", 343.080, 25.333],
-    ["M9", 335.080, 14.666],
-    ["M9", 335.080, 20.000],
-    ["M9", 335.080, 25.333],
-    ["M9", 343.080, 94.666],
-    ["M9", 343.080, 100.000],
-    ["M9", 343.080, 105.333],
-    ["M9", 335.080, 94.666],
-    ["M9", 335.080, 100.000],
-    ["M9", 335.080, 105.333],
-    ["M9", 383.080, 54.666],
-    ["M9", 383.080, 60.000],
-    ["M9", 383.080, 65.333],
-    ["M9", 375.080, 54.666],
-    ["M9", 375.080, 60.000],
-    ["M9", 375.080, 65.333],
-    ["M9", 423.080, 14.666],
-    ["M9", 423.080, 20.000],
-    ["M9", 423.080, 25.333],
-    ["M9", 415.080, 14.666],
-    ["M9", 415.080, 20.000],
-    ["M9", 415.080, 25.333],
-    ["M9", 423.080, 94.666],
-    ["M9", 423.080, 100.000],
-    ["M9", 423.080, 105.333],
-    ["M9", 415.080, 94.666],
-    ["M9", 415.080, 100.000],
-    ["M9", 415.080, 105.333],
-    ["M9", 463.080, 54.666],
-    ["M9", 463.080, 60.000],
-    ["M9", 463.080, 65.333],
-    ["M9", 455.080, 54.666],
-    ["M9", 455.080, 60.000],
-    ["M9", 455.080, 65.333],
-    ["M9", 503.080, 14.666],
-    ["M9", 503.080, 20.000],
-    ["M9", 503.080, 25.333],
-    ["M9", 495.080, 14.666],
-    ["M9", 495.080, 20.000],
-    ["M9", 495.080, 25.333],
-    ["M9", 503.080, 94.666],
-    ["M9", 503.080, 100.000],
-    ["M9", 503.080, 105.333],
-    ["M9", 495.080, 94.666],
-    ["M9", 495.080, 100.000],
-    ["M9", 495.080, 105.333],
-    ["M9", 543.080, 54.666],
-    ["M9", 543.080, 60.000],
-    ["M9", 543.080, 65.333],
-    ["M9", 535.080, 54.666],
-    ["M9", 535.080, 60.000],
-    ["M9", 535.080, 65.333],
-    ["M9", 583.080, 14.666],
-    ["M9", 583.080, 20.000],
-    ["M9", 583.080, 25.333],
-    ["M9", 575.080, 14.666],
-    ["M9", 575.080, 20.000],
-    ["M9", 575.080, 25.333],
-    ["M9", 583.080, 94.666],
-    ["M9", 583.080, 100.000],
-    ["M9", 583.080, 105.333],
-    ["M9", 575.080, 94.666],
-    ["M9", 575.080, 100.000],
-    ["M9", 575.080, 105.333],
-    ["M9", 623.080, 54.666],
-    ["M9", 623.080, 60.000],
-    ["M9", 623.080, 65.333],
-    ["M9", 615.080, 54.666],
-    ["M9", 615.080, 60.000],
-    ["M9", 615.080, 65.333],
-    ["M9", 663.080, 14.666],
-    ["M9", 663.080, 20.000],
-    ["M9", 663.080, 25.333],
-    ["M9", 655.080, 14.666],
-    ["M9", 655.080, 20.000],
-    ["M9", 655.080, 25.333],
-    ["M9", 663.080, 94.666],
-    ["M9", 663.080, 100.000],
-    ["M9", 663.080, 105.333],
-    ["M9", 655.080, 94.666],
-    ["M9", 655.080, 100.000],
-    ["M9", 655.080, 105.333],
-    ["M9", 703.080, 54.666],
-    ["M9", 703.080, 60.000],
-    ["M9", 703.080, 65.333],
-    ["M9", 695.080, 54.666],
-    ["M9", 695.080, 60.000],
-    ["M9", 695.080, 65.333],
-    ["M9", 743.080, 14.666],
-    ["M9", 743.080, 20.000],
-    ["M9", 743.080, 25.333],
-    ["M9", 735.080, 14.666],
-    ["M9", 735.080, 20.000],
-    ["M9", 735.080, 25.333],
-    ["M9", 743.080, 94.666],
-    ["M9", 743.080, 100.000],
-    ["M9", 743.080, 105.333],
-    ["M9", 735.080, 94.666],
-    ["M9", 735.080, 100.000],
-    ["M9", 735.080, 105.333],
-    ["M9", 783.080, 54.666],
-    ["M9", 783.080, 60.000],
-    ["M9", 783.080, 65.333],
-    ["M9", 775.080, 54.666],
-    ["M9", 775.080, 60.000],
-    ["M9", 775.080, 65.333],
-    ["M9", 823.080, 14.666],
-    ["M9", 823.080, 20.000],
-    ["M9", 823.080, 25.333],
-    ["M9", 815.080, 14.666],
-    ["M9", 815.080, 20.000],
-    ["M9", 815.080, 25.333],
-    ["M9", 823.080, 94.666],
-    ["M9", 823.080, 100.000],
-    ["M9", 823.080, 105.333],
-    ["M9", 815.080, 94.666],
-    ["M9", 815.080, 100.000],
-    ["M9", 815.080, 105.333],
-    ["M9", 863.080, 54.666],
-    ["M9", 863.080, 60.000],
-    ["M9", 863.080, 65.333],
-    ["M9", 855.080, 54.666],
-    ["M9", 855.080, 60.000],
-    ["M9", 855.080, 65.333],
-    ["M9", 903.080, 14.666],
-    ["M9", 903.080, 20.000],
-    ["M9", 903.080, 25.333],
-    ["M9", 895.080, 14.666],
-    ["M9", 895.080, 20.000],
-    ["M9", 895.080, 25.333],
-    ["M9", 903.080, 94.666],
-    ["M9", 903.080, 100.000],
-    ["M9", 903.080, 105.333],
-    ["M9", 895.080, 94.666],
-    ["M9", 895.080, 100.000],
-    ["M9", 895.080, 105.333],
-    ["M9", 943.080, 54.666],
-    ["M9", 943.080, 60.000],
-    ["M9", 943.080, 65.333],
-    ["M9", 935.080, 54.666],
-    ["M9", 935.080, 60.000],
-    ["M9", 935.080, 65.333],
-    ["M9", 983.080, 14.666],
-    ["M9", 983.080, 20.000],
-    ["M9", 983.080, 25.333],
-    ["M9", 975.080, 14.666],
-    ["M9", 975.080, 20.000],
-    ["M9", 975.080, 25.333],
-    ["M9", 983.080, 94.666],
-    ["M9", 983.080, 100.000],
-    ["M9", 983.080, 105.333],
-    ["M9", 975.080, 94.666],
-    ["M9", 975.080, 100.000],
-    ["M9", 975.080, 105.333],
+    ["M9", 24.080, 14.666],
+    ["M9", 24.080, 20.000],
+    ["M9", 24.080, 25.333],
+    ["M9", 18.080, 14.666],
+    ["M9", 18.080, 20.000],
+    ["M9", 18.080, 25.333],
+    ["M9", 12.080, 14.666],
+    ["M9", 12.080, 20.000],
+    ["M9", 12.080, 25.333],
+    ["M9", 24.080, 94.666],
+    ["M9", 24.080, 100.000],
+    ["M9", 24.080, 105.333],
+    ["M9", 18.080, 94.666],
+    ["M9", 18.080, 100.000],
+    ["M9", 18.080, 105.333],
+    ["M9", 12.080, 94.666],
+    ["M9", 12.080, 100.000],
+    ["M9", 12.080, 105.333],
+    ["M9", 24.080, 174.666],
+    ["M9", 24.080, 180.000],
+    ["M9", 24.080, 185.333],
+    ["M9", 18.080, 174.666],
+    ["M9", 18.080, 180.000],
+    ["M9", 18.080, 185.333],
+    ["M9", 12.080, 174.666],
+    ["M9", 12.080, 180.000],
+    ["M9", 12.080, 185.333],
+    ["M9", 66.080, 54.666],
+    ["M9", 66.080, 60.000],
+    ["M9", 66.080, 65.333],
+    ["M9", 60.080, 54.666],
+    ["M9", 60.080, 60.000],
+    ["M9", 60.080, 65.333],
+    ["M9", 54.080, 54.666],
+    ["M9", 54.080, 60.000],
+    ["M9", 54.080, 65.333],
+    ["M9", 66.080, 134.666],
+    ["M9", 66.080, 140.000],
+    ["M9", 66.080, 145.333],
+    ["M9", 60.080, 134.666],
+    ["M9", 60.080, 140.000],
+    ["M9", 60.080, 145.333],
+    ["M9", 54.080, 134.666],
+    ["M9", 54.080, 140.000],
+    ["M9", 54.080, 145.333],
+    ["M9", 66.080, 214.666],
+    ["M9", 66.080, 220.000],
+    ["M9", 66.080, 225.333],
+    ["M9", 60.080, 214.666],
+    ["M9", 60.080, 220.000],
+    ["M9", 60.080, 225.333],
+    ["M9", 54.080, 214.666],
+    ["M9", 54.080, 220.000],
+    ["M9", 54.080, 225.333],
+    ["M9", 102.080, 14.666],
+    ["M9", 102.080, 20.000],
+    ["M9", 102.080, 25.333],
+    ["M9", 96.080, 14.666],
+    ["M9", 96.080, 20.000],
+    ["M9", 96.080, 25.333],
+    ["M9", 102.080, 94.666],
+    ["M9", 102.080, 100.000],
+    ["M9", 102.080, 105.333],
+    ["M9", 96.080, 94.666],
+    ["M9", 96.080, 100.000],
+    ["M9", 96.080, 105.333],
+    ["M9", 102.080, 174.666],
+    ["M9", 102.080, 180.000],
+    ["M9", 102.080, 185.333],
+    ["M9", 96.080, 174.666],
+    ["M9", 96.080, 180.000],
+    ["M9", 96.080, 185.333],
+    ["M9", 144.080, 54.666],
+    ["M9", 144.080, 60.000],
+    ["M9", 144.080, 65.333],
+    ["M9", 138.080, 54.666],
+    ["M9", 138.080, 60.000],
+    ["M9", 138.080, 65.333],
+    ["M9", 132.080, 54.666],
+    ["M9", 132.080, 60.000],
+    ["M9", 132.080, 65.333],
+    ["M9", 144.080, 134.666],
+    ["M9", 144.080, 140.000],
+    ["M9", 144.080, 145.333],
+    ["M9", 138.080, 134.666],
+    ["M9", 138.080, 140.000],
+    ["M9", 138.080, 145.333],
+    ["M9", 132.080, 134.666],
+    ["M9", 132.080, 140.000],
+    ["M9", 132.080, 145.333],
+    ["M9", 144.080, 214.666],
+    ["M9", 144.080, 220.000],
+    ["M9", 144.080, 225.333],
+    ["M9", 138.080, 214.666],
+    ["M9", 138.080, 220.000],
+    ["M9", 138.080, 225.333],
+    ["M9", 132.080, 214.666],
+    ["M9", 132.080, 220.000],
+    ["M9", 132.080, 225.333],
+    ["M9", 186.080, 14.666],
+    ["M9", 186.080, 20.000],
+    ["M9", 186.080, 25.333],
+    ["M9", 180.080, 14.666],
+    ["M9", 180.080, 20.000],
+    ["M9", 180.080, 25.333],
+    ["M9", 174.080, 14.666],
+    ["M9", 174.080, 20.000],
+    ["M9", 174.080, 25.333],
+    ["M9", 186.080, 94.666],
+    ["M9", 186.080, 100.000],
+    ["M9", 186.080, 105.333],
+    ["M9", 180.080, 94.666],
+    ["M9", 180.080, 100.000],
+    ["M9", 180.080, 105.333],
+    ["M9", 174.080, 94.666],
+    ["M9", 174.080, 100.000],
+    ["M9", 174.080, 105.333],
+    ["M9", 186.080, 174.666],
+    ["M9", 186.080, 180.000],
+    ["M9", 186.080, 185.333],
+    ["M9", 180.080, 174.666],
+    ["M9", 180.080, 180.000],
+    ["M9", 180.080, 185.333],
+    ["M9", 174.080, 174.666],
+    ["M9", 174.080, 180.000],
+    ["M9", 174.080, 185.333],
+    ["M9", 222.080, 54.666],
+    ["M9", 222.080, 60.000],
+    ["M9", 222.080, 65.333],
+    ["M9", 216.080, 54.666],
+    ["M9", 216.080, 60.000],
+    ["M9", 216.080, 65.333],
+    ["M9", 222.080, 134.666],
+    ["M9", 222.080, 140.000],
+    ["M9", 222.080, 145.333],
+    ["M9", 216.080, 134.666],
+    ["M9", 216.080, 140.000],
+    ["M9", 216.080, 145.333],
+    ["M9", 222.080, 214.666],
+    ["M9", 222.080, 220.000],
+    ["M9", 222.080, 225.333],
+    ["M9", 216.080, 214.666],
+    ["M9", 216.080, 220.000],
+    ["M9", 216.080, 225.333],
+    ["M9", 264.080, 14.666],
+    ["M9", 264.080, 20.000],
+    ["M9", 264.080, 25.333],
+    ["M9", 258.080, 14.666],
+    ["M9", 258.080, 20.000],
+    ["M9", 258.080, 25.333],
+    ["M9", 252.080, 14.666],
+    ["M9", 252.080, 20.000],
+    ["M9", 252.080, 25.333],
+    ["M9", 264.080, 94.666],
+    ["M9", 264.080, 100.000],
+    ["M9", 264.080, 105.333],
+    ["M9", 258.080, 94.666],
+    ["M9", 258.080, 100.000],
+    ["M9", 258.080, 105.333],
+    ["M9", 252.080, 94.666],
+    ["M9", 252.080, 100.000],
+    ["M9", 252.080, 105.333],
+    ["M9", 306.080, 54.666],
+    ["M9", 306.080, 60.000],
+    ["M9", 306.080, 65.333],
+    ["M9", 300.080, 54.666],
+    ["M9", 300.080, 60.000],
+    ["M9", 300.080, 65.333],
+    ["M9", 294.080, 54.666],
+    ["M9", 294.080, 60.000],
+    ["M9", 294.080, 65.333],
+    ["M9", 342.080, 14.666],
+    ["M9", 342.080, 20.000],
+    ["M9", 342.080, 25.333],
+    ["M9", 336.080, 14.666],
+    ["M9", 336.080, 20.000],
+    ["M9", 336.080, 25.333],
+    ["M9", 342.080, 94.666],
+    ["M9", 342.080, 100.000],
+    ["M9", 342.080, 105.333],
+    ["M9", 336.080, 94.666],
+    ["M9", 336.080, 100.000],
+    ["M9", 336.080, 105.333],
+    ["M9", 384.080, 54.666],
+    ["M9", 384.080, 60.000],
+    ["M9", 384.080, 65.333],
+    ["M9", 378.080, 54.666],
+    ["M9", 378.080, 60.000],
+    ["M9", 378.080, 65.333],
+    ["M9", 372.080, 54.666],
+    ["M9", 372.080, 60.000],
+    ["M9", 372.080, 65.333],
+    ["M9", 426.080, 14.666],
+    ["M9", 426.080, 20.000],
+    ["M9", 426.080, 25.333],
+    ["M9", 420.080, 14.666],
+    ["M9", 420.080, 20.000],
+    ["M9", 420.080, 25.333],
+    ["M9", 414.080, 14.666],
+    ["M9", 414.080, 20.000],
+    ["M9", 414.080, 25.333],
+    ["M9", 426.080, 94.666],
+    ["M9", 426.080, 100.000],
+    ["M9", 426.080, 105.333],
+    ["M9", 420.080, 94.666],
+    ["M9", 420.080, 100.000],
+    ["M9", 420.080, 105.333],
+    ["M9", 414.080, 94.666],
+    ["M9", 414.080, 100.000],
+    ["M9", 414.080, 105.333],
+    ["M9", 462.080, 54.666],
+    ["M9", 462.080, 60.000],
+    ["M9", 462.080, 65.333],
+    ["M9", 456.080, 54.666],
+    ["M9", 456.080, 60.000],
+    ["M9", 456.080, 65.333],
+    ["M9", 504.080, 14.666],
+    ["M9", 504.080, 20.000],
+    ["M9", 504.080, 25.333],
+    ["M9", 498.080, 14.666],
+    ["M9", 498.080, 20.000],
+    ["M9", 498.080, 25.333],
+    ["M9", 492.080, 14.666],
+    ["M9", 492.080, 20.000],
+    ["M9", 492.080, 25.333],
+    ["M9", 504.080, 94.666],
+    ["M9", 504.080, 100.000],
+    ["M9", 504.080, 105.333],
+    ["M9", 498.080, 94.666],
+    ["M9", 498.080, 100.000],
+    ["M9", 498.080, 105.333],
+    ["M9", 492.080, 94.666],
+    ["M9", 492.080, 100.000],
+    ["M9", 492.080, 105.333],
+    ["M9", 546.080, 54.666],
+    ["M9", 546.080, 60.000],
+    ["M9", 546.080, 65.333],
+    ["M9", 540.080, 54.666],
+    ["M9", 540.080, 60.000],
+    ["M9", 540.080, 65.333],
+    ["M9", 534.080, 54.666],
+    ["M9", 534.080, 60.000],
+    ["M9", 534.080, 65.333],
+    ["M9", 582.080, 14.666],
+    ["M9", 582.080, 20.000],
+    ["M9", 582.080, 25.333],
+    ["M9", 576.080, 14.666],
+    ["M9", 576.080, 20.000],
+    ["M9", 576.080, 25.333],
+    ["M9", 582.080, 94.666],
+    ["M9", 582.080, 100.000],
+    ["M9", 582.080, 105.333],
+    ["M9", 576.080, 94.666],
+    ["M9", 576.080, 100.000],
+    ["M9", 576.080, 105.333],
+    ["M9", 624.080, 54.666],
+    ["M9", 624.080, 60.000],
+    ["M9", 624.080, 65.333],
+    ["M9", 618.080, 54.666],
+    ["M9", 618.080, 60.000],
+    ["M9", 618.080, 65.333],
+    ["M9", 612.080, 54.666],
+    ["M9", 612.080, 60.000],
+    ["M9", 612.080, 65.333],
+    ["M9", 666.080, 14.666],
+    ["M9", 666.080, 20.000],
+    ["M9", 666.080, 25.333],
+    ["M9", 660.080, 14.666],
+    ["M9", 660.080, 20.000],
+    ["M9", 660.080, 25.333],
+    ["M9", 654.080, 14.666],
+    ["M9", 654.080, 20.000],
+    ["M9", 654.080, 25.333],
+    ["M9", 666.080, 94.666],
+    ["M9", 666.080, 100.000],
+    ["M9", 666.080, 105.333],
+    ["M9", 660.080, 94.666],
+    ["M9", 660.080, 100.000],
+    ["M9", 660.080, 105.333],
+    ["M9", 654.080, 94.666],
+    ["M9", 654.080, 100.000],
+    ["M9", 654.080, 105.333],
+    ["M9", 702.080, 54.666],
+    ["M9", 702.080, 60.000],
+    ["M9", 702.080, 65.333],
+    ["M9", 696.080, 54.666],
+    ["M9", 696.080, 60.000],
+    ["M9", 696.080, 65.333],
+    ["M9", 744.080, 14.666],
+    ["M9", 744.080, 20.000],
+    ["M9", 744.080, 25.333],
+    ["M9", 738.080, 14.666],
+    ["M9", 738.080, 20.000],
+    ["M9", 738.080, 25.333],
+    ["M9", 732.080, 14.666],
+    ["M9", 732.080, 20.000],
+    ["M9", 732.080, 25.333],
+    ["M9", 744.080, 94.666],
+    ["M9", 744.080, 100.000],
+    ["M9", 744.080, 105.333],
+    ["M9", 738.080, 94.666],
+    ["M9", 738.080, 100.000],
+    ["M9", 738.080, 105.333],
+    ["M9", 732.080, 94.666],
+    ["M9", 732.080, 100.000],
+    ["M9", 732.080, 105.333],
+    ["M9", 786.080, 54.666],
+    ["M9", 786.080, 60.000],
+    ["M9", 786.080, 65.333],
+    ["M9", 780.080, 54.666],
+    ["M9", 780.080, 60.000],
+    ["M9", 780.080, 65.333],
+    ["M9", 774.080, 54.666],
+    ["M9", 774.080, 60.000],
+    ["M9", 774.080, 65.333],
+    ["M9", 822.080, 14.666],
+    ["M9", 822.080, 20.000],
+    ["M9", 822.080, 25.333],
+    ["M9", 816.080, 14.666],
+    ["M9", 816.080, 20.000],
+    ["M9", 816.080, 25.333],
+    ["M9", 822.080, 94.666],
+    ["M9", 822.080, 100.000],
+    ["M9", 822.080, 105.333],
+    ["M9", 816.080, 94.666],
+    ["M9", 816.080, 100.000],
+    ["M9", 816.080, 105.333],
+    ["M9", 864.080, 54.666],
+    ["M9", 864.080, 60.000],
+    ["M9", 864.080, 65.333],
+    ["M9", 858.080, 54.666],
+    ["M9", 858.080, 60.000],
+    ["M9", 858.080, 65.333],
+    ["M9", 852.080, 54.666],
+    ["M9", 852.080, 60.000],
+    ["M9", 852.080, 65.333],
+    ["M9", 906.080, 14.666],
+    ["M9", 906.080, 20.000],
+    ["M9", 906.080, 25.333],
+    ["M9", 900.080, 14.666],
+    ["M9", 900.080, 20.000],
+    ["M9", 900.080, 25.333],
+    ["M9", 894.080, 14.666],
+    ["M9", 894.080, 20.000],
+    ["M9", 894.080, 25.333],
+    ["M9", 906.080, 94.666],
+    ["M9", 906.080, 100.000],
+    ["M9", 906.080, 105.333],
+    ["M9", 900.080, 94.666],
+    ["M9", 900.080, 100.000],
+    ["M9", 900.080, 105.333],
+    ["M9", 894.080, 94.666],
+    ["M9", 894.080, 100.000],
+    ["M9", 894.080, 105.333],
+    ["M9", 942.080, 54.666],
+    ["M9", 942.080, 60.000],
+    ["M9", 942.080, 65.333],
+    ["M9", 936.080, 54.666],
+    ["M9", 936.080, 60.000],
+    ["M9", 936.080, 65.333],
+    ["M9", 984.080, 14.666],
+    ["M9", 984.080, 20.000],
+    ["M9", 984.080, 25.333],
+    ["M9", 978.080, 14.666],
+    ["M9", 978.080, 20.000],
+    ["M9", 978.080, 25.333],
+    ["M9", 972.080, 14.666],
+    ["M9", 972.080, 20.000],
+    ["M9", 972.080, 25.333],
+    ["M9", 984.080, 94.666],
+    ["M9", 984.080, 100.000],
+    ["M9", 984.080, 105.333],
+    ["M9", 978.080, 94.666],
+    ["M9", 978.080, 100.000],
+    ["M9", 978.080, 105.333],
+    ["M9", 972.080, 94.666],
+    ["M9", 972.080, 100.000],
+    ["M9", 972.080, 105.333],
 ]
 sources.VSS = [
     ["M9", 27.080, 54.666],
     ["M9", 27.080, 60.000],
     ["M9", 27.080, 65.333],
-    ["M9", 19.080, 54.666],
-    ["M9", 19.080, 60.000],
-    ["M9", 19.080, 65.333],
+    ["M9", 21.080, 54.666],
+    ["M9", 21.080, 60.000],
+    ["M9", 21.080, 65.333],
+    ["M9", 15.080, 54.666],
+    ["M9", 15.080, 60.000],
+    ["M9", 15.080, 65.333],
     ["M9", 27.080, 134.666],
     ["M9", 27.080, 140.000],
     ["M9", 27.080, 145.333],
-    ["M9", 19.080, 134.666],
-    ["M9", 19.080, 140.000],
-    ["M9", 19.080, 145.333],
+    ["M9", 21.080, 134.666],
+    ["M9", 21.080, 140.000],
+    ["M9", 21.080, 145.333],
+    ["M9", 15.080, 134.666],
+    ["M9", 15.080, 140.000],
+    ["M9", 15.080, 145.333],
     ["M9", 27.080, 214.666],
     ["M9", 27.080, 220.000],
     ["M9", 27.080, 225.333],
-    ["M9", 19.080, 214.666],
-    ["M9", 19.080, 220.000],
-    ["M9", 19.080, 225.333],
-    ["M9", 67.080, 14.666],
-    ["M9", 67.080, 20.000],
-    ["M9", 67.080, 25.333],
-    ["M9", 59.080, 14.666],
-    ["M9", 59.080, 20.000],
-    ["M9", 59.080, 25.333],
-    ["M9", 67.080, 94.666],
-    ["M9", 67.080, 100.000],
-    ["M9", 67.080, 105.333],
-    ["M9", 59.080, 94.666],
-    ["M9", 59.080, 100.000],
-    ["M9", 59.080, 105.333],
-    ["M9", 67.080, 174.666],
-    ["M9", 67.080, 180.000],
-    ["M9", 67.080, 185.333],
-    ["M9", 59.080, 174.666],
-    ["M9", 59.080, 180.000],
-    ["M9", 59.080, 185.333],
-    ["M9", 107.080, 54.666],
-    ["M9", 107.080, 60.000],
-    ["M9", 107.080, 65.333],
+    ["M9", 21.080, 214.666],
+    ["M9", 21.080, 220.000],
+    ["M9", 21.080, 225.333],
+    ["M9", 15.080, 214.666],
+    ["M9", 15.080, 220.000],
+    ["M9", 15.080, 225.333],
+    ["M9", 63.080, 14.666],
+    ["M9", 63.080, 20.000],
+    ["M9", 63.080, 25.333],
+    ["M9", 57.080, 14.666],
+    ["M9", 57.080, 20.000],
+    ["M9", 57.080, 25.333],
+    ["M9", 63.080, 94.666],
+    ["M9", 63.080, 100.000],
+    ["M9", 63.080, 105.333],
+    ["M9", 57.080, 94.666],
+    ["M9", 57.080, 100.000],
+    ["M9", 57.080, 105.333],
+    ["M9", 63.080, 174.666],
+    ["M9", 63.080, 180.000],
+    ["M9", 63.080, 185.333],
+    ["M9", 57.080, 174.666],
+    ["M9", 57.080, 180.000],
+    ["M9", 57.080, 185.333],
+    ["M9", 105.080, 54.666],
+    ["M9", 105.080, 60.000],
+    ["M9", 105.080, 65.333],
     ["M9", 99.080, 54.666],
     ["M9", 99.080, 60.000],
     ["M9", 99.080, 65.333],
-    ["M9", 107.080, 134.666],
-    ["M9", 107.080, 140.000],
-    ["M9", 107.080, 145.333],
+    ["M9", 93.080, 54.666],
+    ["M9", 93.080, 60.000],
+    ["M9", 93.080, 65.333],
+    ["M9", 105.080, 134.666],
+    ["M9", 105.080, 140.000],
+    ["M9", 105.080, 145.333],
     ["M9", 99.080, 134.666],
     ["M9", 99.080, 140.000],
     ["M9", 99.080, 145.333],
-    ["M9", 107.080, 214.666],
-    ["M9", 107.080, 220.000],
-    ["M9", 107.080, 225.333],
+    ["M9", 93.080, 134.666],
+    ["M9", 93.080, 140.000],
+    ["M9", 93.080, 145.333],
+    ["M9", 105.080, 214.666],
+    ["M9", 105.080, 220.000],
+    ["M9", 105.080, 225.333],
     ["M9", 99.080, 214.666],
     ["M9", 99.080, 220.000],
     ["M9", 99.080, 225.333],
+    ["M9", 93.080, 214.666],
+    ["M9", 93.080, 220.000],
+    ["M9", 93.080, 225.333],
     ["M9", 147.080, 14.666],
     ["M9", 147.080, 20.000],
     ["M9", 147.080, 25.333],
-    ["M9", 139.080, 14.666],
-    ["M9", 139.080, 20.000],
-    ["M9", 139.080, 25.333],
+    ["M9", 141.080, 14.666],
+    ["M9", 141.080, 20.000],
+    ["M9", 141.080, 25.333],
+    ["M9", 135.080, 14.666],
+    ["M9", 135.080, 20.000],
+    ["M9", 135.080, 25.333],
     ["M9", 147.080, 94.666],
     ["M9", 147.080, 100.000],
     ["M9", 147.080, 105.333],
-    ["M9", 139.080, 94.666],
-    ["M9", 139.080, 100.000],
-    ["M9", 139.080, 105.333],
+    ["M9", 141.080, 94.666],
+    ["M9", 141.080, 100.000],
+    ["M9", 141.080, 105.333],
+    ["M9", 135.080, 94.666],
+    ["M9", 135.080, 100.000],
+    ["M9", 135.080, 105.333],
     ["M9", 147.080, 174.666],
     ["M9", 147.080, 180.000],
     ["M9", 147.080, 185.333],
-    ["M9", 139.080, 174.666],
-    ["M9", 139.080, 180.000],
-    ["M9", 139.080, 185.333],
-    ["M9", 187.080, 54.666],
-    ["M9", 187.080, 60.000],
-    ["M9", 187.080, 65.333],
-    ["M9", 179.080, 54.666],
-    ["M9", 179.080, 60.000],
-    ["M9", 179.080, 65.333],
-    ["M9", 187.080, 134.666],
-    ["M9", 187.080, 140.000],
-    ["M9", 187.080, 145.333],
-    ["M9", 179.080, 134.666],
-    ["M9", 179.080, 140.000],
-    ["M9", 179.080, 145.333],
-    ["M9", 187.080, 214.666],
-    ["M9", 187.080, 220.000],
-    ["M9", 187.080, 225.333],
-    ["M9", 179.080, 214.666],
-    ["M9", 179.080, 220.000],
-    ["M9", 179.080, 225.333],
-    ["M9", 227.080, 14.666],
-    ["M9", 227.080, 20.000],
-    ["M9", 227.080, 25.333],
+    ["M9", 141.080, 174.666],
+    ["M9", 141.080, 180.000],
+    ["M9", 141.080, 185.333],
+    ["M9", 135.080, 174.666],
+    ["M9", 135.080, 180.000],
+    ["M9", 135.080, 185.333],
+    ["M9", 183.080, 54.666],
+    ["M9", 183.080, 60.000],
+    ["M9", 183.080, 65.333],
+    ["M9", 177.080, 54.666],
+    ["M9", 177.080, 60.000],
+    ["M9", 177.080, 65.333],
+    ["M9", 183.080, 134.666],
+    ["M9", 183.080, 140.000],
+    ["M9", 183.080, 145.333],
+    ["M9", 177.080, 134.666],
+    ["M9", 177.080, 140.000],
+    ["M9", 177.080, 145.333],
+    ["M9", 183.080, 214.666],
+    ["M9", 183.080, 220.000],
+    ["M9", 183.080, 225.333],
+    ["M9", 177.080, 214.666],
+    ["M9", 177.080, 220.000],
+    ["M9", 177.080, 225.333],
+    ["M9", 225.080, 14.666],
+    ["M9", 225.080, 20.000],
+    ["M9", 225.080, 25.333],
     ["M9", 219.080, 14.666],
     ["M9", 219.080, 20.000],
     ["M9", 219.080, 25.333],
-    ["M9", 227.080, 94.666],
-    ["M9", 227.080, 100.000],
-    ["M9", 227.080, 105.333],
+    ["M9", 213.080, 14.666],
+    ["M9", 213.080, 20.000],
+    ["M9", 213.080, 25.333],
+    ["M9", 225.080, 94.666],
+    ["M9", 225.080, 100.000],
+    ["M9", 225.080, 105.333],
     ["M9", 219.080, 94.666],
     ["M9", 219.080, 100.000],
     ["M9", 219.080, 105.333],
-    ["M9", 227.080, 174.666],
-    ["M9", 227.080, 180.000],
-    ["M9", 227.080, 185.333],
+    ["M9", 213.080, 94.666],
+    ["M9", 213.080, 100.000],
+    ["M9", 213.080, 105.333],
+    ["M9", 225.080, 174.666],
+    ["M9", 225.080, 180.000],
+    ["M9", 225.080, 185.333],
     ["M9", 219.080, 174.666],
     ["M9", 219.080, 180.000],
     ["M9", 219.080, 185.333],
+    ["M9", 213.080, 174.666],
+    ["M9", 213.080, 180.000],
+    ["M9", 213.080, 185.333],
     ["M9", 267.080, 54.666],
     ["M9", 267.080, 60.000],
     ["M9", 267.080, 65.333],
-    ["M9", 259.080, 54.666],
-    ["M9", 259.080, 60.000],
-    ["M9", 259.080, 65.333],
-    ["M9", 307.080, 14.666],
-    ["M9", 307.080, 20.000],
-    ["M9", 307.080, 25.333],
-    ["M9", 299.080, 14.666],
-    ["M9", 299.080, 20.000],
-    ["M9", 299.080, 25.333],
-    ["M9", 307.080, 94.666],
-    ["M9", 307.080, 100.000],
-    ["M9", 307.080, 105.333],
-    ["M9", 299.080, 94.666],
-    ["M9", 299.080, 100.000],
-    ["M9", 299.080, 105.333],
-    ["M9", 347.080, 54.666],
-    ["M9", 347.080, 60.000],
-    ["M9", 347.080, 65.333],
+    ["M9", 261.080, 54.666],
+    ["M9", 261.080, 60.000],
+    ["M9", 261.080, 65.333],
+    ["M9", 255.080, 54.666],
+    ["M9", 255.080, 60.000],
+    ["M9", 255.080, 65.333],
+    ["M9", 303.080, 14.666],
+    ["M9", 303.080, 20.000],
+    ["M9", 303.080, 25.333],
+    ["M9", 297.080, 14.666],
+    ["M9", 297.080, 20.000],
+    ["M9", 297.080, 25.333],
+    ["M9", 303.080, 94.666],
+    ["M9", 303.080, 100.000],
+    ["M9", 303.080, 105.333],
+    ["M9", 297.080, 94.666],
+    ["M9", 297.080, 100.000],
+    ["M9", 297.080, 105.333],
+    ["M9", 345.080, 54.666],
+    ["M9", 345.080, 60.000],
+    ["M9", 345.080, 65.333],
     ["M9", 339.080, 54.666],
     ["M9", 339.080, 60.000],
     ["M9", 339.080, 65.333],
+    ["M9", 333.080, 54.666],
+    ["M9", 333.080, 60.000],
+    ["M9", 333.080, 65.333],
     ["M9", 387.080, 14.666],
     ["M9", 387.080, 20.000],
     ["M9", 387.080, 25.333],
-    ["M9", 379.080, 14.666],
-    ["M9", 379.080, 20.000],
-    ["M9", 379.080, 25.333],
+    ["M9", 381.080, 14.666],
+    ["M9", 381.080, 20.000],
+    ["M9", 381.080, 25.333],
+    ["M9", 375.080, 14.666],
+    ["M9", 375.080, 20.000],
+    ["M9", 375.080, 25.333],
     ["M9", 387.080, 94.666],
     ["M9", 387.080, 100.000],
     ["M9", 387.080, 105.333],
-    ["M9", 379.080, 94.666],
-    ["M9", 379.080, 100.000],
-    ["M9", 379.080, 105.333],
-    ["M9", 427.080, 54.666],
-    ["M9", 427.080, 60.000],
-    ["M9", 427.080, 65.333],
-    ["M9", 419.080, 54.666],
-    ["M9", 419.080, 60.000],
-    ["M9", 419.080, 65.333],
-    ["M9", 467.080, 14.666],
-    ["M9", 467.080, 20.000],
-    ["M9", 467.080, 25.333],
+    ["M9", 381.080, 94.666],
+    ["M9", 381.080, 100.000],
+    ["M9", 381.080, 105.333],
+    ["M9", 375.080, 94.666],
+    ["M9", 375.080, 100.000],
+    ["M9", 375.080, 105.333],
+    ["M9", 423.080, 54.666],
+    ["M9", 423.080, 60.000],
+    ["M9", 423.080, 65.333],
+    ["M9", 417.080, 54.666],
+    ["M9", 417.080, 60.000],
+    ["M9", 417.080, 65.333],
+    ["M9", 465.080, 14.666],
+    ["M9", 465.080, 20.000],
+    ["M9", 465.080, 25.333],
     ["M9", 459.080, 14.666],
     ["M9", 459.080, 20.000],
     ["M9", 459.080, 25.333],
-    ["M9", 467.080, 94.666],
-    ["M9", 467.080, 100.000],
-    ["M9", 467.080, 105.333],
+    ["M9", 453.080, 14.666],
+    ["M9", 453.080, 20.000],
+    ["M9", 453.080, 25.333],
+    ["M9", 465.080, 94.666],
+    ["M9", 465.080, 100.000],
+    ["M9", 465.080, 105.333],
     ["M9", 459.080, 94.666],
     ["M9", 459.080, 100.000],
     ["M9", 459.080, 105.333],
+    ["M9", 453.080, 94.666],
+    ["M9", 453.080, 100.000],
+    ["M9", 453.080, 105.333],
     ["M9", 507.080, 54.666],
     ["M9", 507.080, 60.000],
     ["M9", 507.080, 65.333],
-    ["M9", 499.080, 54.666],
-    ["M9", 499.080, 60.000],
-    ["M9", 499.080, 65.333],
-    ["M9", 547.080, 14.666],
-    ["M9", 547.080, 20.000],
-    ["M9", 547.080, 25.333],
-    ["M9", 539.080, 14.666],
-    ["M9", 539.080, 20.000],
-    ["M9", 539.080, 25.333],
-    ["M9", 547.080, 94.666],
-    ["M9", 547.080, 100.000],
-    ["M9", 547.080, 105.333],
-    ["M9", 539.080, 94.666],
-    ["M9", 539.080, 100.000],
-    ["M9", 539.080, 105.333],
-    ["M9", 587.080, 54.666],
-    ["M9", 587.080, 60.000],
-    ["M9", 587.080, 65.333],
+    ["M9", 501.080, 54.666],
+    ["M9", 501.080, 60.000],
+    ["M9", 501.080, 65.333],
+    ["M9", 495.080, 54.666],
+    ["M9", 495.080, 60.000],
+    ["M9", 495.080, 65.333],
+    ["M9", 543.080, 14.666],
+    ["M9", 543.080, 20.000],
+    ["M9", 543.080, 25.333],
+    ["M9", 537.080, 14.666],
+    ["M9", 537.080, 20.000],
+    ["M9", 537.080, 25.333],
+    ["M9", 543.080, 94.666],
+    ["M9", 543.080, 100.000],
+    ["M9", 543.080, 105.333],
+    ["M9", 537.080, 94.666],
+    ["M9", 537.080, 100.000],
+    ["M9", 537.080, 105.333],
+    ["M9", 585.080, 54.666],
+    ["M9", 585.080, 60.000],
+    ["M9", 585.080, 65.333],
     ["M9", 579.080, 54.666],
     ["M9", 579.080, 60.000],
     ["M9", 579.080, 65.333],
+    ["M9", 573.080, 54.666],
+    ["M9", 573.080, 60.000],
+    ["M9", 573.080, 65.333],
     ["M9", 627.080, 14.666],
     ["M9", 627.080, 20.000],
     ["M9", 627.080, 25.333],
-    ["M9", 619.080, 14.666],
-    ["M9", 619.080, 20.000],
-    ["M9", 619.080, 25.333],
+    ["M9", 621.080, 14.666],
+    ["M9", 621.080, 20.000],
+    ["M9", 621.080, 25.333],
+    ["M9", 615.080, 14.666],
+    ["M9", 615.080, 20.000],
+    ["M9", 615.080, 25.333],
     ["M9", 627.080, 94.666],
     ["M9", 627.080, 100.000],
     ["M9", 627.080, 105.333],
-    ["M9", 619.080, 94.666],
-    ["M9", 619.080, 100.000],
-    ["M9", 619.080, 105.333],
-    ["M9", 667.080, 54.666],
-    ["M9", 667.080, 60.000],
-    ["M9", 667.080, 65.333],
-    ["M9", 659.080, 54.666],
-    ["M9", 659.080, 60.000],
-    ["M9", 659.080, 65.333],
-    ["M9", 707.080, 14.666],
-    ["M9", 707.080, 20.000],
-    ["M9", 707.080, 25.333],
+    ["M9", 621.080, 94.666],
+    ["M9", 621.080, 100.000],
+    ["M9", 621.080, 105.333],
+    ["M9", 615.080, 94.666],
+    ["M9", 615.080, 100.000],
+    ["M9", 615.080, 105.333],
+    ["M9", 663.080, 54.666],
+    ["M9", 663.080, 60.000],
+    ["M9", 663.080, 65.333],
+    ["M9", 657.080, 54.666],
+    ["M9", 657.080, 60.000],
+    ["M9", 657.080, 65.333],
+    ["M9", 705.080, 14.666],
+    ["M9", 705.080, 20.000],
+    ["M9", 705.080, 25.333],
     ["M9", 699.080, 14.666],
     ["M9", 699.080, 20.000],
     ["M9", 699.080, 25.333],
-    ["M9", 707.080, 94.666],
-    ["M9", 707.080, 100.000],
-    ["M9", 707.080, 105.333],
+    ["M9", 693.080, 14.666],
+    ["M9", 693.080, 20.000],
+    ["M9", 693.080, 25.333],
+    ["M9", 705.080, 94.666],
+    ["M9", 705.080, 100.000],
+    ["M9", 705.080, 105.333],
     ["M9", 699.080, 94.666],
     ["M9", 699.080, 100.000],
     ["M9", 699.080, 105.333],
+    ["M9", 693.080, 94.666],
+    ["M9", 693.080, 100.000],
+    ["M9", 693.080, 105.333],
     ["M9", 747.080, 54.666],
     ["M9", 747.080, 60.000],
     ["M9", 747.080, 65.333],
-    ["M9", 739.080, 54.666],
-    ["M9", 739.080, 60.000],
-    ["M9", 739.080, 65.333],
-    ["M9", 787.080, 14.666],
-    ["M9", 787.080, 20.000],
-    ["M9", 787.080, 25.333],
-    ["M9", 779.080, 14.666],
-    ["M9", 779.080, 20.000],
-    ["M9", 779.080, 25.333],
-    ["M9", 787.080, 94.666],
-    ["M9", 787.080, 100.000],
-    ["M9", 787.080, 105.333],
-    ["M9", 779.080, 94.666],
-    ["M9", 779.080, 100.000],
-    ["M9", 779.080, 105.333],
-    ["M9", 827.080, 54.666],
-    ["M9", 827.080, 60.000],
-    ["M9", 827.080, 65.333],
+    ["M9", 741.080, 54.666],
+    ["M9", 741.080, 60.000],
+    ["M9", 741.080, 65.333],
+    ["M9", 735.080, 54.666],
+    ["M9", 735.080, 60.000],
+    ["M9", 735.080, 65.333],
+    ["M9", 783.080, 14.666],
+    ["M9", 783.080, 20.000],
+    ["M9", 783.080, 25.333],
+    ["M9", 777.080, 14.666],
+    ["M9", 777.080, 20.000],
+    ["M9", 777.080, 25.333],
+    ["M9", 783.080, 94.666],
+    ["M9", 783.080, 100.000],
+    ["M9", 783.080, 105.333],
+    ["M9", 777.080, 94.666],
+    ["M9", 777.080, 100.000],
+    ["M9", 777.080, 105.333],
+    ["M9", 825.080, 54.666],
+    ["M9", 825.080, 60.000],
+    ["M9", 825.080, 65.333],
     ["M9", 819.080, 54.666],
     ["M9", 819.080, 60.000],
     ["M9", 819.080, 65.333],
+    ["M9", 813.080, 54.666],
+    ["M9", 813.080, 60.000],
+    ["M9", 813.080, 65.333],
     ["M9", 867.080, 14.666],
     ["M9", 867.080, 20.000],
     ["M9", 867.080, 25.333],
-    ["M9", 859.080, 14.666],
-    ["M9", 859.080, 20.000],
-    ["M9", 859.080, 25.333],
+    ["M9", 861.080, 14.666],
+    ["M9", 861.080, 20.000],
+    ["M9", 861.080, 25.333],
+    ["M9", 855.080, 14.666],
+    ["M9", 855.080, 20.000],
+    ["M9", 855.080, 25.333],
     ["M9", 867.080, 94.666],
     ["M9", 867.080, 100.000],
     ["M9", 867.080, 105.333],
-    ["M9", 859.080, 94.666],
-    ["M9", 859.080, 100.000],
-    ["M9", 859.080, 105.333],
-    ["M9", 907.080, 54.666],
-    ["M9", 907.080, 60.000],
-    ["M9", 907.080, 65.333],
-    ["M9", 899.080, 54.666],
-    ["M9", 899.080, 60.000],
-    ["M9", 899.080, 65.333],
-    ["M9", 947.080, 14.666],
-    ["M9", 947.080, 20.000],
-    ["M9", 947.080, 25.333],
+    ["M9", 861.080, 94.666],
+    ["M9", 861.080, 100.000],
+    ["M9", 861.080, 105.333],
+    ["M9", 855.080, 94.666],
+    ["M9", 855.080, 100.000],
+    ["M9", 855.080, 105.333],
+    ["M9", 903.080, 54.666],
+    ["M9", 903.080, 60.000],
+    ["M9", 903.080, 65.333],
+    ["M9", 897.080, 54.666],
+    ["M9", 897.080, 60.000],
+    ["M9", 897.080, 65.333],
+    ["M9", 945.080, 14.666],
+    ["M9", 945.080, 20.000],
+    ["M9", 945.080, 25.333],
     ["M9", 939.080, 14.666],
     ["M9", 939.080, 20.000],
     ["M9", 939.080, 25.333],
-    ["M9", 947.080, 94.666],
-    ["M9", 947.080, 100.000],
-    ["M9", 947.080, 105.333],
+    ["M9", 933.080, 14.666],
+    ["M9", 933.080, 20.000],
+    ["M9", 933.080, 25.333],
+    ["M9", 945.080, 94.666],
+    ["M9", 945.080, 100.000],
+    ["M9", 945.080, 105.333],
     ["M9", 939.080, 94.666],
     ["M9", 939.080, 100.000],
     ["M9", 939.080, 105.333],
+    ["M9", 933.080, 94.666],
+    ["M9", 933.080, 100.000],
+    ["M9", 933.080, 105.333],
     ["M9", 987.080, 54.666],
     ["M9", 987.080, 60.000],
     ["M9", 987.080, 65.333],
-    ["M9", 979.080, 54.666],
-    ["M9", 979.080, 60.000],
-    ["M9", 979.080, 65.333],
+    ["M9", 981.080, 54.666],
+    ["M9", 981.080, 60.000],
+    ["M9", 981.080, 65.333],
+    ["M9", 975.080, 54.666],
+    ["M9", 975.080, 60.000],
+    ["M9", 975.080, 65.333],
 ]
