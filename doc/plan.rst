@@ -890,6 +890,11 @@ estimate at 54.3%, and with a 1.08 um margin on each side the partition is
 buffers (R5). The outline is flatter than the first estimate of 126 x 92 um,
 because the activation SRAM stands beside the register files, not above them.
 
+As routed and signed off (R10), the partition holds 16,292 cells and 2,680
+um2 of macros, and sign-off measures 54.5% utilization, so the estimate held
+to within a point. We propose to freeze this outline, 113.94 x 84.78 um, and
+with it the die below, 992.088 x 258.12 um.
+
 Die
 ~~~
 
