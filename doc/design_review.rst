@@ -64,8 +64,9 @@ what is missing.
      - the head and reader assertions in every bench run, ``workload``
        (spread 16) included, the reorder model, the bench's end-to-end
        measurement
-     - open: the assertions (R4) and the model (M1) pass, the bench does not
-       yet time landing to use
+     - passes by halves: the head and reader assertions hold in every bench
+       run (R10) and the reorder model passes (M2). The use is not visible at
+       the ports, so the bench does not time landing to use end to end
    * - DR-4
      - (2,900 + 2,680) / (120 x 86) = 54.1% before taps, about 2,900 hold
        buffers at the register-file pins and 8 to 24% growth from scan to
@@ -146,8 +147,8 @@ what is missing.
        wire's RC, split 300 ps top and 300 ps partition. (Floorplan, Timing
        budgets)
      - own insertion and skew script on the routed hierarchy
-     - open: the script is written and measures the routed partition
-       (R6), but has not yet run on the routed top
+     - passes: 399.2 to 455.3 ps across both levels, skew 56.1 ps at SS, and
+       cfg_clk within that window (R10, ``check-clocks``)
    * - DR-11
      - With clock and reset pins on the north edge, ``ch_clk0`` would run
        about 320 um to PC0's south edge through its mux, close to the 350 ps
@@ -158,9 +159,9 @@ what is missing.
        N's south-edge pin group. (Floorplan)
      - floorplan rule check (pin sides) on the placed top, own ``ch_clk``
        insertion script
-     - open: the pin-side check passes on both placed levels (R5), and
-       ``ch_clk`` reads 93 to 129 ps in the partition (R6), but the script has
-       not yet run from the top's pins on the routed top
+     - passes: the pin-side check on both placed levels (R5), and
+       ``ch_clk`` from each top pin reads 182.0 to 203.8 ps, skew 20.4 ps at
+       SS (R10, ``check-clocks``)
    * - DR-12
      - A partition's own drop is about 0.2%, while the top grid at the
        partitions' power density (about 3 W/mm2) reads 1.5 to 2.4% with spread
@@ -236,10 +237,11 @@ and already handled means that the design needed none.
      - the head and reader assertions in every bench run, the reorder model
      - fixed (R9)
    * - C-5
-     - ``core_clk`` reaches the stream port registers 435.5 to 510.4 ps after
-       its pin (R8). With the 500 ps budgets counted from the pin, an output
-       would have 1,000 - 500 - 30 = 470 ps for up to 510 ps of insertion plus
-       its register and wire, so every stream output would fail.
+     - ``core_clk`` reaches the top's registers, the stream port registers
+       among them, 399.2 to 411.5 ps after its pin at SS (R10). With the
+       500 ps budgets counted from the pin, an output would have
+       1,000 - 500 - 30 = 470 ps for that insertion plus its register and
+       wire, so every stream output would fail.
      - medium
      - The budgets are counted from the mean arrival at the port registers,
        and the chip's clock tree balances the partner's edge to that

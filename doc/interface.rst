@@ -349,6 +349,6 @@ of the port's clock at the block's port registers, not from the clock pin. The
 chip's clock tree must therefore deliver the partner's clock edge at that
 arrival. The block's insertion delay from each clock pin to its port registers
 is the sink latency to which the chip's tree balances. For ``core_clk`` it is
-435.5 to 510.4 ps at SS in run R8 (check-clocks), and the final figure is
-given by the last routed run. The constraints take each budget against that
-arrival, measured at each corner.
+399.2 to 411.5 ps at SS over the top's registers in run R10 (check-clocks).
+The constraints take each budget against that arrival, measured at each
+corner.
