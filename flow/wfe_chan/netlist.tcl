@@ -1,7 +1,17 @@
 source $::env(PROJECT_ROOT)/flow/lib/settings.tcl
 
 read_db $::env(PLACED_DB)
-write_verilog $::env(NETLIST)
+
+# Fill cells carry no logic, and a routed top holds two million of them.
+set fill_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master getType] eq "CORE_SPACER"} {
+            lappend fill_masters [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $fill_masters $::env(NETLIST)
 
 # FUNCTIONAL COPY
 # The RTL ties scan_out low and the chains are stitched only after synthesis,
@@ -14,4 +24,4 @@ foreach name $scan_outputs {
     odb::dbBTerm_destroy $terminal
 }
 puts "functional copy: [llength $scan_outputs] scan outputs removed"
-write_verilog -remove_cells $tap_cell $::env(FUNCTIONAL_NETLIST)
+write_verilog -remove_cells [concat $tap_cell $fill_masters] $::env(FUNCTIONAL_NETLIST)
