@@ -124,8 +124,8 @@ what is missing.
        changes the value. (Verification)
      - ``workload``, and a planted fault that releases on the seventh arrival
        under sign-off ``faults``
-     - open: ``workload`` passes (R4) and the planted fault is configured
-       under ``faults``, whose first whole run (R8) had not reported
+     - passes: ``workload`` passes and fails at 747.9 ns with the planted
+       fault under sign-off ``faults`` (R10)
    * - DR-9
      - With ``req_ready`` registered, request B shown in cycle 5, when the
        controller drops ready, is taken as accepted on the cycle-4 copy, so
@@ -171,8 +171,8 @@ what is missing.
      - 0.5% for the partition and 2.5% for the top, with each bump given as
        source points along the straps under its pad. (Layers and power)
      - sign-off ``ir`` at both levels
-     - open: the partition passes at 0.37% (R7), the top fails at 3.84%
-       against 2.5% (R8) and is listed as pending
+     - passes: the partition at 0.43% (R10), the top at 1.49% VDD and
+       1.71% VSS (R10) with 2 um M8 and M9 straps every 6 um for each rail
 
 Cases from a second review
 --------------------------

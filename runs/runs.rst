@@ -151,3 +151,23 @@ estimates. A record follows for each run that decided something.
      - 0
      - n/a
      - mux consensus term tied; flat shift hold -35.8 SS, -45.9 FF
+   * - R10
+     - wfe_chan
+     - whole sign-off: PASS
+     - func SS +48.3
+     - 0
+     - +9.4 (func FF)
+     - 0
+     - 0
+     - 54.5%
+     - 120 ps shift margin on the crossings, 16,292 placed cells, IR 0.43%
+   * - R10
+     - wfe
+     - whole sign-off: PASS
+     - func SS +7.1
+     - 0
+     - +5.6 (shift FF)
+     - 0
+     - 0
+     - n/a
+     - IR 1.49% VDD, 1.71% VSS; check-flat func SS setup -6.9 (open)
