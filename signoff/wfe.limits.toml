@@ -66,3 +66,8 @@ macro_mw.fakeram7_256x34 = 1.2
 [[goal]]
 figure = "bench_weight_gbps"
 min = 194.56
+
+# Outline frozen at RTL freeze: the L-shaped die's bounding box, 992.088 x 258.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 256078

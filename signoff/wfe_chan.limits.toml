@@ -33,3 +33,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeram7_64x256 = 3.5
+
+# Outline frozen at RTL freeze: 113.94 x 84.78 um, the partition at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9660
