@@ -330,9 +330,9 @@ channel side before the channel side leaves reset. ``stat_up`` rises within
 three core cycles after that, and the request port stays quiet until the
 first flush.
 
-Partitions 4 to 7 stand behind one retiming stage, so they see ``cmd_flush``
-and commands one core cycle later than partitions 0 to 3, and the top sees
-their ``stat_idle`` and ``stat_up`` one cycle later. A command still on its
+Partitions 4 to 7 each stand behind a retiming stage of their own, so they
+see ``cmd_flush`` and commands one core cycle later than partitions 0 to 3,
+and the top sees their ``stat_idle`` and ``stat_up`` one cycle later. A command still on its
 way when ``stat_up`` falls is dropped by the partition without a credit. A
 channel reset during a flush costs one more complete flush, sweep included,
 and no command is sent in the cycle in which the top decides an abort. A

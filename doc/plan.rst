@@ -401,7 +401,8 @@ Top units
      - AXI4-Lite slave, job registers, reads of the scheduler's status flops
    * - Retiming stages
      - ``core_clk``
-     - one register stage on the core paths to partitions 4 to 7
+     - one register stage on the core paths of each of partitions 4 to 7,
+       placed beside that partition's pins
    * - Clock muxes, reset synchronizers
      - all
      - one scan clock mux per functional clock, one synchronizer per reset
@@ -892,8 +893,11 @@ because the activation SRAM stands beside the register files, not above them.
 
 As routed and signed off (R10), the partition holds 16,292 cells and 2,680
 um2 of macros, and sign-off measures 54.5% utilization, so the estimate held
-to within a point. We propose to freeze this outline, 113.94 x 84.78 um, and
-with it the die below, 992.088 x 258.12 um.
+to within a point. The outline is frozen at 113.94 x 84.78 um (9,660 um2),
+and with it the die below, 992.088 x 258.12 um (256,078 um2 for the L's
+bounding box). Both figures are sign-off goals on ``die_area_um2``, and the
+layout flows take no other outline. The RTL is frozen with them; each later
+change names the report, review case or failing test that asked for it.
 
 Die
 ~~~
@@ -1030,7 +1034,12 @@ Across 40.23 um, M4 (0.048 um pitch) and M6 (0.064 um pitch) give 838 + 628 =
 Paths from the short leg to partitions 0 to 3 stay under about 400 um. The
 north-edge pins of partitions 4 to 7 lie up to about 740 um east of the notch
 corner. Those paths get one retiming stage in the strip, and the credits
-absorb the added latency.
+absorb the added latency. Each far partition has a stage of its own, placed
+in the rows just above its core-side pins, so the run along the strip has a
+whole core cycle and the stage reaches the partition's pins in a short hop.
+A single shared stage beside the scheduler left about 500 um of strip
+between its registers and the pins of partition 7, where flat timing missed
+setup by 6.9 ps (R10).
 
 Layers and power
 ~~~~~~~~~~~~~~~~

@@ -191,14 +191,14 @@ module wfe (
   logic [7:0][31:0] psum_data;
 
   // FAR PARTITION INPUTS
-  logic [3:0]       far_cmd_valid;
-  logic [3:0][27:0] far_cmd_addr;
-  logic [6:0]       far_cmd_beats;
-  logic             far_cmd_flush;
-  logic [3:0]       far_actw_valid;
-  logic [5:0]       far_actw_addr;
-  logic [255:0]     far_actw_data;
-  logic [3:0]       far_psum_credit;
+  logic [3:0]        far_cmd_valid;
+  logic [3:0][27:0]  far_cmd_addr;
+  logic [3:0][6:0]   far_cmd_beats;
+  logic [3:0]        far_cmd_flush;
+  logic [3:0]        far_actw_valid;
+  logic [3:0][5:0]   far_actw_addr;
+  logic [3:0][255:0] far_actw_data;
+  logic [3:0]        far_psum_credit;
 
   // CLOCK MUXES
   wfe_clock_mux u_core_clock_mux (
@@ -413,36 +413,132 @@ module wfe (
     .res_data      (res_data)
   );
 
-  // FAR PARTITION STAGE
-  wfe_retime_stage u_retime_stage (
+  // FAR PARTITION STAGES
+  // Each far partition has its own stage, which the layout places beside the
+  // partition's core-side pins. A full core cycle then covers the run along
+  // the strip, and the partition's pins see a short path.
+  wfe_retime_stage u_far_stage4 (
     .clk            (core_clock),
     .reset_n        (core_reset_n),
-    .cmd_valid_in   (cmd_valid[7:4]),
-    .cmd_addr_in    (cmd_addr[7:4]),
+    .cmd_valid_in   (cmd_valid[4]),
+    .cmd_addr_in    (cmd_addr[4]),
     .cmd_beats_in   (slice),
     .cmd_flush_in   (cmd_flush),
-    .cmd_credit_out (cmd_credit_in[7:4]),
-    .stat_up_out    (stat_up_in[7:4]),
-    .stat_idle_out  (stat_idle_in[7:4]),
-    .actw_valid_in  (actw_valid[7:4]),
+    .cmd_credit_out (cmd_credit_in[4]),
+    .stat_up_out    (stat_up_in[4]),
+    .stat_idle_out  (stat_idle_in[4]),
+    .actw_valid_in  (actw_valid[4]),
     .actw_addr_in   (actw_addr),
     .actw_data_in   (actw_data),
-    .psum_valid_out (psum_valid_in[7:4]),
-    .psum_data_out  (psum_data_in[7:4]),
-    .psum_credit_in (psum_credit[7:4]),
-    .cmd_valid      (far_cmd_valid),
-    .cmd_addr       (far_cmd_addr),
-    .cmd_beats      (far_cmd_beats),
-    .cmd_flush      (far_cmd_flush),
-    .cmd_credit     (cmd_credit[7:4]),
-    .stat_up        (stat_up[7:4]),
-    .stat_idle      (stat_idle[7:4]),
-    .actw_valid     (far_actw_valid),
-    .actw_addr      (far_actw_addr),
-    .actw_data      (far_actw_data),
-    .psum_valid     (psum_valid[7:4]),
-    .psum_data      (psum_data[7:4]),
-    .psum_credit    (far_psum_credit)
+    .psum_valid_out (psum_valid_in[4]),
+    .psum_data_out  (psum_data_in[4]),
+    .psum_credit_in (psum_credit[4]),
+    .cmd_valid      (far_cmd_valid[0]),
+    .cmd_addr       (far_cmd_addr[0]),
+    .cmd_beats      (far_cmd_beats[0]),
+    .cmd_flush      (far_cmd_flush[0]),
+    .cmd_credit     (cmd_credit[4]),
+    .stat_up        (stat_up[4]),
+    .stat_idle      (stat_idle[4]),
+    .actw_valid     (far_actw_valid[0]),
+    .actw_addr      (far_actw_addr[0]),
+    .actw_data      (far_actw_data[0]),
+    .psum_valid     (psum_valid[4]),
+    .psum_data      (psum_data[4]),
+    .psum_credit    (far_psum_credit[0])
+  );
+
+  wfe_retime_stage u_far_stage5 (
+    .clk            (core_clock),
+    .reset_n        (core_reset_n),
+    .cmd_valid_in   (cmd_valid[5]),
+    .cmd_addr_in    (cmd_addr[5]),
+    .cmd_beats_in   (slice),
+    .cmd_flush_in   (cmd_flush),
+    .cmd_credit_out (cmd_credit_in[5]),
+    .stat_up_out    (stat_up_in[5]),
+    .stat_idle_out  (stat_idle_in[5]),
+    .actw_valid_in  (actw_valid[5]),
+    .actw_addr_in   (actw_addr),
+    .actw_data_in   (actw_data),
+    .psum_valid_out (psum_valid_in[5]),
+    .psum_data_out  (psum_data_in[5]),
+    .psum_credit_in (psum_credit[5]),
+    .cmd_valid      (far_cmd_valid[1]),
+    .cmd_addr       (far_cmd_addr[1]),
+    .cmd_beats      (far_cmd_beats[1]),
+    .cmd_flush      (far_cmd_flush[1]),
+    .cmd_credit     (cmd_credit[5]),
+    .stat_up        (stat_up[5]),
+    .stat_idle      (stat_idle[5]),
+    .actw_valid     (far_actw_valid[1]),
+    .actw_addr      (far_actw_addr[1]),
+    .actw_data      (far_actw_data[1]),
+    .psum_valid     (psum_valid[5]),
+    .psum_data      (psum_data[5]),
+    .psum_credit    (far_psum_credit[1])
+  );
+
+  wfe_retime_stage u_far_stage6 (
+    .clk            (core_clock),
+    .reset_n        (core_reset_n),
+    .cmd_valid_in   (cmd_valid[6]),
+    .cmd_addr_in    (cmd_addr[6]),
+    .cmd_beats_in   (slice),
+    .cmd_flush_in   (cmd_flush),
+    .cmd_credit_out (cmd_credit_in[6]),
+    .stat_up_out    (stat_up_in[6]),
+    .stat_idle_out  (stat_idle_in[6]),
+    .actw_valid_in  (actw_valid[6]),
+    .actw_addr_in   (actw_addr),
+    .actw_data_in   (actw_data),
+    .psum_valid_out (psum_valid_in[6]),
+    .psum_data_out  (psum_data_in[6]),
+    .psum_credit_in (psum_credit[6]),
+    .cmd_valid      (far_cmd_valid[2]),
+    .cmd_addr       (far_cmd_addr[2]),
+    .cmd_beats      (far_cmd_beats[2]),
+    .cmd_flush      (far_cmd_flush[2]),
+    .cmd_credit     (cmd_credit[6]),
+    .stat_up        (stat_up[6]),
+    .stat_idle      (stat_idle[6]),
+    .actw_valid     (far_actw_valid[2]),
+    .actw_addr      (far_actw_addr[2]),
+    .actw_data      (far_actw_data[2]),
+    .psum_valid     (psum_valid[6]),
+    .psum_data      (psum_data[6]),
+    .psum_credit    (far_psum_credit[2])
+  );
+
+  wfe_retime_stage u_far_stage7 (
+    .clk            (core_clock),
+    .reset_n        (core_reset_n),
+    .cmd_valid_in   (cmd_valid[7]),
+    .cmd_addr_in    (cmd_addr[7]),
+    .cmd_beats_in   (slice),
+    .cmd_flush_in   (cmd_flush),
+    .cmd_credit_out (cmd_credit_in[7]),
+    .stat_up_out    (stat_up_in[7]),
+    .stat_idle_out  (stat_idle_in[7]),
+    .actw_valid_in  (actw_valid[7]),
+    .actw_addr_in   (actw_addr),
+    .actw_data_in   (actw_data),
+    .psum_valid_out (psum_valid_in[7]),
+    .psum_data_out  (psum_data_in[7]),
+    .psum_credit_in (psum_credit[7]),
+    .cmd_valid      (far_cmd_valid[3]),
+    .cmd_addr       (far_cmd_addr[3]),
+    .cmd_beats      (far_cmd_beats[3]),
+    .cmd_flush      (far_cmd_flush[3]),
+    .cmd_credit     (cmd_credit[7]),
+    .stat_up        (stat_up[7]),
+    .stat_idle      (stat_idle[7]),
+    .actw_valid     (far_actw_valid[3]),
+    .actw_addr      (far_actw_addr[3]),
+    .actw_data      (far_actw_data[3]),
+    .psum_valid     (psum_valid[7]),
+    .psum_data      (psum_data[7]),
+    .psum_credit    (far_psum_credit[3])
   );
 
   // NEAR PARTITION PATHS
@@ -595,12 +691,12 @@ module wfe (
     .req_ready   (pc4_req_ready),
     .cmd_valid   (far_cmd_valid[0]),
     .cmd_addr    (far_cmd_addr[0]),
-    .cmd_beats   (far_cmd_beats),
+    .cmd_beats   (far_cmd_beats[0]),
     .cmd_credit  (cmd_credit[4]),
-    .cmd_flush   (far_cmd_flush),
+    .cmd_flush   (far_cmd_flush[0]),
     .actw_valid  (far_actw_valid[0]),
-    .actw_addr   (far_actw_addr),
-    .actw_data   (far_actw_data),
+    .actw_addr   (far_actw_addr[0]),
+    .actw_data   (far_actw_data[0]),
     .psum_valid  (psum_valid[4]),
     .psum_data   (psum_data[4]),
     .psum_credit (far_psum_credit[0]),
@@ -626,12 +722,12 @@ module wfe (
     .req_ready   (pc5_req_ready),
     .cmd_valid   (far_cmd_valid[1]),
     .cmd_addr    (far_cmd_addr[1]),
-    .cmd_beats   (far_cmd_beats),
+    .cmd_beats   (far_cmd_beats[1]),
     .cmd_credit  (cmd_credit[5]),
-    .cmd_flush   (far_cmd_flush),
+    .cmd_flush   (far_cmd_flush[1]),
     .actw_valid  (far_actw_valid[1]),
-    .actw_addr   (far_actw_addr),
-    .actw_data   (far_actw_data),
+    .actw_addr   (far_actw_addr[1]),
+    .actw_data   (far_actw_data[1]),
     .psum_valid  (psum_valid[5]),
     .psum_data   (psum_data[5]),
     .psum_credit (far_psum_credit[1]),
@@ -657,12 +753,12 @@ module wfe (
     .req_ready   (pc6_req_ready),
     .cmd_valid   (far_cmd_valid[2]),
     .cmd_addr    (far_cmd_addr[2]),
-    .cmd_beats   (far_cmd_beats),
+    .cmd_beats   (far_cmd_beats[2]),
     .cmd_credit  (cmd_credit[6]),
-    .cmd_flush   (far_cmd_flush),
+    .cmd_flush   (far_cmd_flush[2]),
     .actw_valid  (far_actw_valid[2]),
-    .actw_addr   (far_actw_addr),
-    .actw_data   (far_actw_data),
+    .actw_addr   (far_actw_addr[2]),
+    .actw_data   (far_actw_data[2]),
     .psum_valid  (psum_valid[6]),
     .psum_data   (psum_data[6]),
     .psum_credit (far_psum_credit[2]),
@@ -688,12 +784,12 @@ module wfe (
     .req_ready   (pc7_req_ready),
     .cmd_valid   (far_cmd_valid[3]),
     .cmd_addr    (far_cmd_addr[3]),
-    .cmd_beats   (far_cmd_beats),
+    .cmd_beats   (far_cmd_beats[3]),
     .cmd_credit  (cmd_credit[7]),
-    .cmd_flush   (far_cmd_flush),
+    .cmd_flush   (far_cmd_flush[3]),
     .actw_valid  (far_actw_valid[3]),
-    .actw_addr   (far_actw_addr),
-    .actw_data   (far_actw_data),
+    .actw_addr   (far_actw_addr[3]),
+    .actw_data   (far_actw_data[3]),
     .psum_valid  (psum_valid[7]),
     .psum_data   (psum_data[7]),
     .psum_credit (far_psum_credit[3]),
