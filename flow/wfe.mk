@@ -8,7 +8,7 @@ WFE_ENV = BUILD_DIR=$(WFE_BUILD) WFE_SDC=$(WFE_SDC)
 FLOW_LIBRARY ?= $(wildcard $(PROJECT_ROOT)/flow/lib/*.tcl)
 
 .PHONY: top-floorplan top-place top-image top-check-floorplan check-floorplan-case ci-top-place \
-	top-cts top-route top-final top-power-sources
+	top-cts top-route top-eco top-final top-power-sources
 
 # FLOORPLAN
 # The outline, partitions, merge banks, pins, taps and power grid in one
@@ -37,7 +37,8 @@ top-place: $(WFE_BUILD)/2_place.odb
 WFE_LAYOUT_ENV = $(WFE_ENV) LAYOUT_HOOKS=$(TOOLS_DIR)/layout/wfe
 WFE_HOOKS = $(wildcard $(TOOLS_DIR)/layout/wfe/*.tcl)
 WFE_MODES := $(WFE_SDC) $(PROJECT_ROOT)/constraints/wfe/shift.sdc
-WFE_ROUTED := $(WFE_BUILD)/3_cts.odb $(WFE_BUILD)/4_route.odb $(addprefix $(WFE_BUILD)/final.,odb def v spef)
+WFE_ROUTED := $(WFE_BUILD)/3_cts.odb $(WFE_BUILD)/4_route.odb $(WFE_BUILD)/5_eco.odb \
+	$(addprefix $(WFE_BUILD)/final.,odb def v spef)
 
 $(WFE_ROUTED): LAYOUT_THREADS = 8
 
@@ -57,11 +58,24 @@ $(WFE_BUILD)/4_route.odb: $(WFE_BUILD)/3_cts.odb $(WFE_MODES) $(FLOW_LIBRARY) $(
 
 top-route: $(WFE_BUILD)/4_route.odb
 
+# ECO
+# Setup and hold are repaired once more on the extracted routed database.
+# Where nothing is under the margins the database passes unchanged.
+$(WFE_BUILD)/5_eco.odb: $(WFE_BUILD)/4_route.odb $(WFE_MODES) $(FLOW_LIBRARY) $(WFE_HOOKS) \
+		$(addprefix $(WFE_FLOW)/,setup.tcl checks.tcl eco.tcl)
+	$(call run_layout,wfe,$(WFE_FLOW)/eco.tcl,$(WFE_BUILD)/logs/5_eco.log,$(WFE_LAYOUT_ENV))
+	grep '^eco:' $(WFE_BUILD)/logs/5_eco.log
+	cat $(WFE_BUILD)/reports/5_eco/scenes.txt
+
+$(WFE_BUILD)/5_eco.def: $(WFE_BUILD)/5_eco.odb
+
+top-eco: $(WFE_BUILD)/5_eco.odb
+
 # FINAL LAYOUT
 # The top's GDS is streamed with the partition as an empty cell, which the
 # partition's own routed GDS then fills. The merge banks, which the kit
 # draws nowhere, stay empty.
-$(addprefix $(WFE_BUILD)/final.,odb def v spef) &: $(WFE_BUILD)/4_route.odb $(WFE_MODES) $(FLOW_LIBRARY) \
+$(addprefix $(WFE_BUILD)/final.,odb def v spef) &: $(WFE_BUILD)/5_eco.odb $(WFE_MODES) $(FLOW_LIBRARY) \
 		$(addprefix $(WFE_FLOW)/,setup.tcl clocks.tcl final.tcl)
 	$(call run_layout,wfe,$(WFE_FLOW)/final.tcl,$(WFE_BUILD)/logs/5_final.log,$(WFE_ENV))
 	cat $(WFE_BUILD)/reports/5_final/clock_levels.txt $(WFE_BUILD)/reports/5_final/scenes.txt

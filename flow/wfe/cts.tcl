@@ -122,7 +122,9 @@ report_clock_levels 3_cts
 
 # REPAIR
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+if {![run_hook cts_repair]} {
+    repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+}
 global_connect
 
 # LEGALIZATION

@@ -2,7 +2,7 @@ source $::env(PROJECT_ROOT)/flow/lib/start.tcl
 source $flow_dir/clocks.tcl
 
 read_corner_libraries $timing_corners
-open_stage 4_route
+open_stage 5_eco
 
 # FINAL VIEWS
 # Written before extraction, which drops the router's patches.

@@ -97,16 +97,14 @@ set row_end [expr {$first_x + ($partition_count - 1) * $block_pitch + [$partitio
 set die_width [snap_up [expr {[microns $row_end] + $partition_end_gap}] [expr {4 * $site_step}]]
 set leg_height [snap_up [expr {[microns [expr {$base_y + [$partition getHeight]}]] + $strip_height}] $row_step]
 
-if {[llength $die_size]} {
-    set frozen_width [expr {round([lindex $die_size 0] * $dbu)}]
-    set frozen_leg [expr {round([lindex $die_size 1] * $dbu) / 2}]
-    if {$die_width > $frozen_width || $leg_height > $frozen_leg} {
-        error "outline: the partition row needs [microns $die_width] x [microns [expr {2 * $leg_height}]] um,\
-            more than the frozen $die_size um"
-    }
-    set die_width $frozen_width
-    set leg_height $frozen_leg
+set frozen_width [expr {round([lindex $die_size 0] * $dbu)}]
+set frozen_leg [expr {round([lindex $die_size 1] * $dbu) / 2}]
+if {$die_width > $frozen_width || $leg_height > $frozen_leg} {
+    error "outline: the partition row needs [microns $die_width] x [microns [expr {2 * $leg_height}]] um,\
+        more than the frozen $die_size um"
 }
+set die_width $frozen_width
+set leg_height $frozen_leg
 set die_height [expr {2 * $leg_height}]
 set notch_x [expr {$die_width / 4}]
 

@@ -13,10 +13,9 @@ foreach corner [dict keys $corner_tags] {
 }
 
 # OUTLINE
-# The die is derived from the partition's LEF: eight partitions in a row with
-# plain channels of 10 um and 5 um at each end, 4 um below them and a 40 um
-# strip above. Once the outline is frozen its width and height go here, and
-# a partition that no longer fits stops the floorplan.
+# The die is frozen at 992.088 x 258.12 um. The partitions stand in one row
+# with plain channels of 10 um and 5 um at each end, 4 um below them and a
+# 40 um strip above, and a partition that no longer fits stops the floorplan.
 set partition_channel 10.0
 set partition_end_gap 5.0
 set partition_south_gap 4.0

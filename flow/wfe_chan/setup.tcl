@@ -6,9 +6,10 @@ add_kit_macro fakeregfile_128x64
 add_kit_macro fakeram7_64x256
 
 # OUTLINE
-# Synthesis gives 1,813 um2 of standard cells at LANES = 32. Scan adds 13%,
-# placement repair 3%, and the clock tree with about five hold buffers on each
-# register-file write pin some 9% more, so the routed cells take about
+# The outline is frozen at 113.94 x 84.78 um. Synthesis gives 1,813 um2 of
+# standard cells at LANES = 32. Scan adds 13%, placement repair 3%, and the
+# clock tree with about five hold buffers on each register-file write pin
+# some 9% more, so the routed cells take about
 # 2,270 um2. With 2,680 um2 of macros and 64 um2 of taps, 54% utilization
 # asks for a core of 9,280 um2. 306 rows (82.62 um) by 2,070 sites
 # (111.78 um) give 9,235 um2. The outline is flatter than the first estimate
