@@ -68,18 +68,20 @@ ci-floorplan: ci-chan-place check-floorplan-case
 
 # SIGN-OFF
 # Every level from its sources to GDS, then each level's sign-off and the
-# project's own checks on the final layouts. It runs outside CI. Every step
-# runs even after one fails, and the target fails if any did.
-SIGNOFF_STEPS := \
-	"$(SIGNOFF) run signoff/wfe_chan.toml -j $(SIGNOFF_CORES) --out build/signoff/wfe_chan" \
-	"$(SIGNOFF) run signoff/wfe.toml -j $(SIGNOFF_CORES) --out build/signoff/wfe" \
-	"$(MAKE) --no-print-directory check-reset" \
-	"$(MAKE) --no-print-directory check-scan SCAN_CHAN_DB=$(PROJECT_ROOT)/build/wfe_chan/final.odb SCAN_TOP_DB=$(PROJECT_ROOT)/build/wfe/final.odb" \
-	"$(MAKE) --no-print-directory check-gray" \
-	"$(MAKE) --no-print-directory check-clocks" \
-	"$(MAKE) --no-print-directory check-vt" \
-	"$(MAKE) --no-print-directory check-flat" \
-	"$(MAKE) --no-print-directory top-check-floorplan"
+# project's own checks on the final layouts. It runs outside CI. The top's
+# sign-off runs beside the own checks, which only read the final layouts.
+# Both runs record their figures in runs/signoff.csv. Every step runs even
+# after one fails, and the target fails if any did.
+SIGNOFF_LOG := build/signoff-wfe.log
+SIGNOFF_CHECKS := \
+	"check-reset" \
+	"check-scan SCAN_CHAN_DB=$(PROJECT_ROOT)/build/wfe_chan/final.odb SCAN_TOP_DB=$(PROJECT_ROOT)/build/wfe/final.odb" \
+	"check-gray" \
+	"check-clocks" \
+	"check-vt" \
+	"check-flat" \
+	"ci-floorplan" \
+	"top-check-floorplan"
 
 .PHONY: signoff layouts
 
@@ -87,8 +89,15 @@ layouts: chan-final chan-views top-final
 
 signoff: layouts
 	@failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	echo "== signoff wfe_chan"; \
+	$(SIGNOFF) run signoff/wfe_chan.toml -j $(SIGNOFF_CORES) --record --out build/signoff/wfe_chan || { echo "FAILED: signoff wfe_chan"; failed=1; }; \
+	echo "== signoff wfe (log in $(SIGNOFF_LOG))"; \
+	$(SIGNOFF) run signoff/wfe.toml -j $(SIGNOFF_CORES) --record --out build/signoff/wfe > $(SIGNOFF_LOG) 2>&1 & top=$$!; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: make $$check"; failed=1; }; \
 	done; \
+	wait $$top || { failed=1; }; \
+	cat $(SIGNOFF_LOG); \
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG) || { echo "FAILED: signoff wfe"; failed=1; }; \
 	exit $$failed
