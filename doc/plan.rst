@@ -193,8 +193,11 @@ Partition units
 Each partition has four Gray pointers: the even and the odd reorder head
 (``ch_clk`` to ``core_clk``, 7 bits each), the request FIFO write pointer
 (``core_clk`` to ``ch_clk``, 4 bits) and its read pointer (``ch_clk`` to
-``core_clk``, 4 bits). That makes 32 pointers in the block. Every data and
-valid port of the partition is registered inside it. The ready input
+``core_clk``, 4 bits). That makes 32 pointers in the block, eight more than
+the 24 of a design with one reorder head. The second head came with the
+second review (C-4): a single head over pairs of slots made an even beat wait
+for its odd neighbour, so each parity now has a head and a Gray count of its
+own. Every data and valid port of the partition is registered inside it. The ready input
 ``req_ready`` is the only exception (see Timing budgets).
 
 Besides the pointers, three single-bit levels cross inside a partition. The
@@ -1285,9 +1288,9 @@ testbench from the specification.
    * - ``ch_clk`` insertion and skew
      - 350 ps, 80 ps in each partition
      - routed partition
-   * - Gray pointer delay and bit-to-bit skew, four pointers a partition
+   * - Gray pointer delay and bit-to-bit skew, all 32 pointers
      - 800 ps, 100 ps, at SS and FF
-     - routed partition
+     - routed hierarchy
    * - SLVT share
      - 32% of cells
      - final netlist of each level

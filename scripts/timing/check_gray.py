@@ -3,51 +3,102 @@ import re
 import sys
 from pathlib import Path
 
+from check_flat import write_top_netlist
 from session import PROJECT_ROOT, SCRIPT_DIR, CheckError, finish, newest, run_tcl, spef_beside
 
 POINTER_WIDTHS = {"head_even": 7, "head_odd": 7, "write": 4, "read": 4}
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
-COPIES = 8
+COPIES = [f"u_chan{index}" for index in range(8)]
 
-BIT_LINE = re.compile(r"^bit (\w+) (\d+) (-?[0-9.]+) (bounded|unbounded) (\S+) (\S+)$")
-POINTER_LINE = re.compile(r"^pointer (\w+) (\d+) (\d+)$")
+BIT_LINE = re.compile(r"^bit (\w+) (\w+) (\d+) (-?[0-9.]+) (bounded|unbounded) (\S+) (\S+)$")
+POINTER_LINE = re.compile(r"^pointer (\w+) (\w+) (\d+) (\d+)$")
 
 
-def measure(corner, layout, spef, out, threads):
-    lines = run_tcl("openroad", SCRIPT_DIR / "gray.tcl", out / f"gray_{corner}.log", threads,
-                    {"LEVEL": "wfe_chan", "CORNER": corner, "LAYOUT_DEF": layout, "LAYOUT_SPEF": spef or ""})
+def measure(corner, executable, inputs, copies, out, threads):
+    tag = CORNER_TAGS[corner]
+    lines = run_tcl(executable, SCRIPT_DIR / "gray.tcl", out / f"gray_{corner}.log", threads,
+                    dict(inputs, CORNER=corner))
     notes = []
-    bits = {name: {} for name in POINTER_WIDTHS}
+    bits = {}
     problems = []
     for line in lines:
         if line.startswith(("corner ", "input ", "parasitics ", "clocks ")):
             notes.append(line)
         elif line.startswith(("unparsed ", "unreached ")):
-            problems.append(f"{CORNER_TAGS[corner]}: {line}")
+            problems.append(f"{tag}: {line}")
         elif line.startswith("bit "):
             match = BIT_LINE.match(line)
             if not match:
-                problems.append(f"{CORNER_TAGS[corner]}: unparsed line '{line}'")
+                problems.append(f"{tag}: unparsed line '{line}'")
                 continue
-            pointer, bit, delay, kind, source, destination = match.groups()
+            copy, pointer, bit, delay, kind, source, destination = match.groups()
             if kind != "bounded":
-                problems.append(f"{CORNER_TAGS[corner]}: {source} -> {destination} has no set_max_delay")
-            bits.setdefault(pointer, {})[int(bit)] = float(delay)
+                problems.append(f"{tag}: {source} -> {destination} has no set_max_delay")
+            bits.setdefault((copy, pointer), {})[int(bit)] = float(delay)
         elif line.startswith("pointer "):
             if not POINTER_LINE.match(line):
-                problems.append(f"{CORNER_TAGS[corner]}: unparsed line '{line}'")
-    for pointer, width in POINTER_WIDTHS.items():
-        if sorted(bits[pointer]) != list(range(width)):
-            problems.append(f"{CORNER_TAGS[corner]}: pointer {pointer} has bits {sorted(bits[pointer])}, "
-                            f"expected 0 to {width - 1}")
+                problems.append(f"{tag}: unparsed line '{line}'")
+
+    expected = {(copy, pointer) for copy in copies for pointer in POINTER_WIDTHS}
+    for copy, pointer in sorted(set(bits) - expected):
+        problems.append(f"{tag}: unexpected pointer {copy} {pointer}")
+    for copy in copies:
+        for pointer, width in POINTER_WIDTHS.items():
+            found = sorted(bits.get((copy, pointer), {}))
+            if found != list(range(width)):
+                problems.append(f"{tag}: {copy} {pointer} has bits {found}, expected 0 to {width - 1}")
     return bits, notes, problems
 
 
+def hierarchy_inputs(arguments):
+    """The final netlists and SPEFs of both levels, found as the flat check finds them."""
+    failures = []
+    try:
+        top_netlist = write_top_netlist(arguments.top_def, arguments.out, arguments.threads) \
+            if arguments.top_def else arguments.top_netlist
+    except CheckError as error:
+        finish([str(error)])
+    for kind, path in (("top netlist", top_netlist), ("partition netlist", arguments.partition_netlist)):
+        if not path.exists():
+            failures.append(f"no {kind} at {path}")
+    if failures:
+        finish(failures)
+
+    spefs = [arguments.top_spef, arguments.partition_spef]
+    missing = [str(path) for path in spefs if not path.exists()]
+    if missing:
+        failures.append(f"the run is without parasitics: no {' and no '.join(missing)}")
+    inputs = {
+        "LEVEL": "flat",
+        "TOP_NETLIST": top_netlist,
+        "CHAN_NETLIST": arguments.partition_netlist,
+        "TOP_SPEF": "" if missing else arguments.top_spef,
+        "CHAN_SPEF": "" if missing else arguments.partition_spef,
+    }
+    return inputs, failures
+
+
+def partition_inputs(arguments):
+    layout = arguments.layout or newest(PROJECT_ROOT / "build/wfe_chan", "*.def")
+    if layout is None or not layout.exists():
+        finish([f"no partition layout at {layout or 'build/wfe_chan/*.def'}"])
+    spef = arguments.spef or spef_beside(layout)
+    return {"LEVEL": "wfe_chan", "LAYOUT_DEF": layout, "LAYOUT_SPEF": spef or ""}, []
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Gray pointer delay and bit-to-bit skew in the partition")
+    parser = argparse.ArgumentParser(description="Gray pointer delay and bit-to-bit skew in every partition copy")
+    parser.add_argument("--top-netlist", type=Path, default=PROJECT_ROOT / "build/wfe/final.v")
+    parser.add_argument("--top-def", type=Path, help="write the top's netlist from this layout instead")
+    parser.add_argument("--top-spef", type=Path, default=PROJECT_ROOT / "build/wfe/final.spef")
+    parser.add_argument("--partition-netlist", type=Path, default=PROJECT_ROOT / "build/wfe_chan/final.v")
+    parser.add_argument("--partition-spef", type=Path, default=PROJECT_ROOT / "build/wfe_chan/final.spef")
+    parser.add_argument("--partition-only", action="store_true",
+                        help="time the partition's own layout alone, once for all its copies")
     parser.add_argument("--def", dest="layout", type=Path,
-                        help="partition layout (default: the newest DEF in build/wfe_chan)")
-    parser.add_argument("--spef", type=Path, help="parasitics (default: the SPEF of the same stage, if any)")
+                        help="partition layout with --partition-only (default: the newest DEF in build/wfe_chan)")
+    parser.add_argument("--spef", type=Path,
+                        help="parasitics with --partition-only (default: the SPEF of the same stage, if any)")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_TAGS))
     parser.add_argument("--max-delay", type=float, default=800.0, help="ps")
     parser.add_argument("--max-skew", type=float, default=100.0, help="ps")
@@ -55,42 +106,52 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    layout = arguments.layout or newest(PROJECT_ROOT / "build/wfe_chan", "*.def")
-    if layout is None or not layout.exists():
-        finish([f"no partition layout at {layout or 'build/wfe_chan/*.def'}"])
-    spef = arguments.spef or spef_beside(layout)
+    # The partition alone is read from its DEF, which OpenSTA cannot read.
+    if arguments.partition_only:
+        inputs, failures = partition_inputs(arguments)
+        executable, copies = "openroad", ["wfe_chan"]
+    else:
+        inputs, failures = hierarchy_inputs(arguments)
+        executable, copies = "sta", COPIES
 
-    failures = []
     rows = []
     for corner in arguments.corners:
+        tag = CORNER_TAGS[corner]
         try:
-            bits, notes, problems = measure(corner, layout, spef, arguments.out, arguments.threads)
+            bits, notes, problems = measure(corner, executable, inputs, copies, arguments.out, arguments.threads)
         except CheckError as error:
-            failures.append(str(error))
+            failures.append(f"{tag}: {error}")
             continue
         for note in notes:
-            print(f"{CORNER_TAGS[corner]} {note}")
+            print(f"{tag} {note}")
         failures.extend(problems)
-        for pointer, delays in bits.items():
-            if not delays:
-                continue
+        for (copy, pointer), delays in bits.items():
             worst = max(delays.values())
             skew = worst - min(delays.values())
             worst_bit = max(delays, key=delays.get)
-            rows.append((CORNER_TAGS[corner], pointer, len(delays), worst, worst_bit, skew))
+            rows.append((tag, copy, pointer, len(delays), worst, worst_bit, skew))
             if worst > arguments.max_delay:
-                failures.append(f"{CORNER_TAGS[corner]} {pointer}: delay {worst:.1f} ps above {arguments.max_delay:.0f}")
+                failures.append(f"{tag} {copy} {pointer}: delay {worst:.1f} ps above {arguments.max_delay:g}")
             if skew > arguments.max_skew:
-                failures.append(f"{CORNER_TAGS[corner]} {pointer}: skew {skew:.1f} ps above {arguments.max_skew:.0f}")
+                failures.append(f"{tag} {copy} {pointer}: skew {skew:.1f} ps above {arguments.max_skew:g}")
 
     print()
-    print("The partition is one hardened block placed eight times, so each of its four pointers")
-    print(f"stands for {COPIES} copies and the table covers all {COPIES * len(POINTER_WIDTHS)} pointers of the block.")
+    if arguments.partition_only:
+        print(f"The partition was timed alone, so each of its pointers stands for all {len(COPIES)} copies.")
+        print()
+    print(f"{'corner':6} {'copy':8} {'pointer':9} {'bits':>4} {'delay (ps)':>10} {'worst bit':>9} {'skew (ps)':>9}")
+    for tag, copy, pointer, count, worst, worst_bit, skew in rows:
+        print(f"{tag:6} {copy:8} {pointer:9} {count:4d} {worst:10.1f} {worst_bit:9d} {skew:9.1f}")
     print()
-    print(f"{'corner':6} {'pointer':9} {'bits':>4} {'delay (ps)':>10} {'worst bit':>9} {'skew (ps)':>9}")
-    for corner, pointer, count, worst, worst_bit, skew in rows:
-        print(f"{corner:6} {pointer:9} {count:4d} {worst:10.1f} {worst_bit:9d} {skew:9.1f}")
-    print(f"limits: delay {arguments.max_delay:.0f} ps, skew {arguments.max_skew:.0f} ps")
+
+    # WORST OVER THE BLOCK
+    for tag in dict.fromkeys(row[0] for row in rows):
+        corner_rows = [row for row in rows if row[0] == tag]
+        by_delay = max(corner_rows, key=lambda row: row[4])
+        by_skew = max(corner_rows, key=lambda row: row[6])
+        print(f"worst {tag}: delay {by_delay[4]:.1f} ps ({by_delay[1]} {by_delay[2]}), "
+              f"skew {by_skew[6]:.1f} ps ({by_skew[1]} {by_skew[2]}), over {len(corner_rows)} pointers")
+    print(f"limits: delay {arguments.max_delay:g} ps, skew {arguments.max_skew:g} ps")
     finish(failures)
 
 

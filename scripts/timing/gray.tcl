@@ -1,12 +1,78 @@
 source [file dirname [info script]]/libraries.tcl
 
-load_level_settings wfe_chan
-read_libraries $analysis_corner
-puts "corner $analysis_corner"
-read_layout $::env(LAYOUT_DEF) $::env(LAYOUT_SPEF)
-read_sdc $project_root/constraints/wfe_chan/func.sdc
+# DESIGN
+# The routed hierarchy is read as the flat check reads it. The partition
+# alone is read from its own layout with its own constraints.
+if {$level eq "flat"} {
+    set copies {u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7}
+    load_level_settings flat
+    foreach liberty [corner_liberty $analysis_corner] {
+        read_liberty $liberty
+    }
+    require_file "partition netlist" $::env(CHAN_NETLIST)
+    require_file "top netlist" $::env(TOP_NETLIST)
+    read_verilog $::env(CHAN_NETLIST)
+    read_verilog $::env(TOP_NETLIST)
+    link_design wfe
+    puts "corner $analysis_corner"
+    foreach copy $copies {
+        if {[get_property [get_cells $copy] ref_name] ne "wfe_chan"} {
+            error "$copy is not bound to the partition netlist"
+        }
+    }
+    puts "input netlists $::env(TOP_NETLIST) $::env(CHAN_NETLIST)"
 
-if {[clocks_have_tree]} {
+    if {$::env(TOP_SPEF) ne "" && $::env(CHAN_SPEF) ne ""} {
+        require_file "top parasitics" $::env(TOP_SPEF)
+        require_file "partition parasitics" $::env(CHAN_SPEF)
+        read_spef $::env(TOP_SPEF)
+        foreach copy $copies {
+            read_spef -path $copy $::env(CHAN_SPEF)
+        }
+        puts "parasitics extracted $::env(TOP_SPEF) $::env(CHAN_SPEF)"
+    } else {
+        puts "parasitics none"
+    }
+
+    # The port budgets need the tree to be known, so the top's constraints
+    # are read a second time once a tree is found.
+    read_sdc $project_root/constraints/wfe/func.sdc
+    set tree_built [clocks_have_tree]
+    if {$tree_built} {
+        set ::clock_tree_built 1
+        read_sdc $project_root/constraints/wfe/func.sdc
+    }
+
+    # The pointer bounds sit in the partition's CLOCK CROSSINGS section, which
+    # the top's constraints cannot reach. Each copy takes the partition's
+    # exceptions from RESETS onward under its own name, with its own channel
+    # reset port and without the input delays, as in the flat check.
+    set channel [open $project_root/constraints/wfe_chan/func.sdc]
+    set text [read $channel]
+    close $channel
+    set start [string first "# RESETS" $text]
+    if {$start < 0 || [string first "# CLOCK CROSSINGS" $text] < $start} {
+        error "partition constraints: no RESETS section ahead of the CLOCK CROSSINGS"
+    }
+    set lines [split [string range $text $start end] "\n"]
+    set exceptions [lsearch -all -inline -regexp -not $lines {^set_input_delay}]
+    foreach copy $copies {
+        set index [string range $copy end end]
+        current_instance $copy
+        eval [string map [list {get_ports ch_rst_n} "get_ports ch_rst_n$index"] [join $exceptions "\n"]]
+        current_instance
+    }
+} else {
+    set copies {wfe_chan}
+    load_level_settings wfe_chan
+    read_libraries $analysis_corner
+    puts "corner $analysis_corner"
+    read_layout $::env(LAYOUT_DEF) $::env(LAYOUT_SPEF)
+    read_sdc $project_root/constraints/wfe_chan/func.sdc
+    set tree_built [clocks_have_tree]
+}
+
+if {$tree_built} {
     set_propagated_clock [all_clocks]
     puts "clocks propagated"
 } else {
@@ -26,28 +92,34 @@ set pointers {
 # the launch clock's latency taken off as set_max_delay -ignore_clock_latency
 # does. A path that no set_max_delay covers is printed as such and fails in
 # the wrapper, because its arrival would carry the clock edges.
-foreach {pointer source_name first_name} $pointers {
-    set sources [get_cells -hierarchical $source_name*]
-    set firsts [get_cells -hierarchical $first_name*]
-    puts "pointer $pointer [llength $sources] [llength $firsts]"
-    foreach first $firsts {
-        set name [get_full_name $first]
-        if {![regexp {\[([0-9]+)\]} [string range $name [string length $first_name] end] -> bit]} {
-            puts "unparsed $name"
-            continue
-        }
-        set data_pin [get_pins -of_objects $first -filter "direction == input && name == D"]
-        set ends [find_timing_paths -from $sources -to $data_pin -path_delay max \
-            -group_path_count 1 -endpoint_path_count 1]
-        if {![llength $ends]} {
-            puts "unreached $pointer $bit $name"
-            continue
-        }
-        set path_end [lindex $ends 0]
-        set launch [[[[$path_end path] start_path] pin] instance]
-        set delay [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]
-        set kind [expr {[$path_end is_path_delay] ? "bounded" : "unbounded"}]
-        puts "bit $pointer $bit [picoseconds $delay] $kind [get_full_name $launch] $name"
+foreach copy $copies {
+    if {$level eq "flat"} {
+        current_instance $copy
     }
+    foreach {pointer source_name first_name} $pointers {
+        set sources [get_cells -hierarchical $source_name*]
+        set firsts [get_cells -hierarchical $first_name*]
+        puts "pointer $copy $pointer [llength $sources] [llength $firsts]"
+        foreach first $firsts {
+            set name [get_full_name $first]
+            if {![regexp {\[([0-9]+)\]} [string range [get_name $first] [string length $first_name] end] -> bit]} {
+                puts "unparsed $name"
+                continue
+            }
+            set data_pin [get_pins -of_objects $first -filter "direction == input && name == D"]
+            set ends [find_timing_paths -from $sources -to $data_pin -path_delay max \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} {
+                puts "unreached $copy $pointer $bit $name"
+                continue
+            }
+            set path_end [lindex $ends 0]
+            set launch [[[[$path_end path] start_path] pin] instance]
+            set delay [expr {[$path_end data_arrival_time] - [$path_end source_clk_latency]}]
+            set kind [expr {[$path_end is_path_delay] ? "bounded" : "unbounded"}]
+            puts "bit $copy $pointer $bit [picoseconds $delay] $kind [get_full_name $launch] $name"
+        }
+    }
+    current_instance
 }
 puts "done"
