@@ -18,6 +18,7 @@ include tools/tools.mk
 include flow/wfe_chan.mk
 include tools/equiv.mk
 include flow/wfe.mk
+include flow/handoff.mk
 include tb/tb.mk
 include model/model.mk
 include tests/checks.mk
