@@ -20,6 +20,7 @@ include tools/equiv.mk
 include flow/wfe.mk
 include flow/handoff.mk
 include tb/tb.mk
+include tests/mutants/mutants.mk
 include model/model.mk
 include tests/checks.mk
 include scripts/timing/timing.mk

@@ -155,6 +155,7 @@ JOBS = [
     Job("pack_abort", 11, 2, 0x0013000, 0x1056),
     Job("pack_eight", 8, 4, 0x0014000, 0x1057),
     Job("slice_sixteen", 20, 16, 0x0015000, 0x1058),
+    Job("late_slots", 136, 16, 0x0016000, 0x1059),
 ]
 
 

@@ -58,6 +58,9 @@ module wfe_tb;
   localparam int OFFERED_STEPS = 12;            // STATUS reads spanning more than a flush and sweep
   localparam int CORE_RESET_CYCLES = 24;
   localparam int SYNCHRONIZER_EDGES = 2;
+  localparam int HELD_WRITE_EDGES = 8;          // held write answered within this many edges of the release
+  localparam int FALL_OFFSETS = 8;              // core reset falls at this many edges around a START
+  localparam int LATE_SLOT_CYCLES = 16;
 
   localparam int MODE_IDLE = 0;
   localparam int MODE_JOB = 1;
@@ -142,6 +145,8 @@ module wfe_tb;
   logic        channel_stray [CHANNELS];
   int          channel_late_every [CHANNELS];
   int          channel_stray_every [CHANNELS];
+  int          channel_spread [CHANNELS];
+  int          channel_late_slots [CHANNELS];
   logic [31:0] random_seed;
   int          channel_mode;
   int          job_number;
@@ -334,13 +339,14 @@ module wfe_tb;
       .skew              (skew),
       .cycle             (channel_cycle[channel]),
       .latency           (channel_latency[channel]),
-      .spread            (SPREAD),
+      .spread            (channel_spread[channel]),
       .random_ready      (channel_random_ready[channel]),
       .hold_ready        (channel_hold[channel]),
       .hold_response     (channel_hold_response[channel]),
       .stray_after_reset (channel_stray[channel]),
       .late_every        (channel_late_every[channel]),
       .stray_every       (channel_stray_every[channel]),
+      .late_slots        (channel_late_slots[channel]),
       .random_seed       (random_seed),
       .mode              (channel_mode),
       .job_number        (job_number),
@@ -1140,6 +1146,32 @@ module wfe_tb;
     for (int channel = 0; channel < CHANNELS; channel++) drops += ready_drops[channel];
     $display("req_ready fell as valid rose %0d times, res_ready %0d times", drops, res_drops);
     if (drops == 0 || res_drops == 0) fail("ready never fell in the cycle valid rose");
+
+    check_late_slots();
+  endtask
+
+  // With no reorder spread, one slot in 16 of every lap after the first
+  // lands LATE_SLOT_CYCLES after the younger beats around it. Over 17 laps
+  // every slot of every channel is held back once while the beat of its
+  // previous lap is still in the memory, which a slot flag left set would
+  // pass on to the dot product.
+  task automatic check_late_slots();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_random_ready[channel] = 0;
+      channel_late_every[channel] = 0;
+      channel_stray_every[channel] = 0;
+      channel_spread[channel] = 0;
+      channel_late_slots[channel] = LATE_SLOT_CYCLES;
+    end
+    res_policy = RES_HIGH;
+    act_gaps = 0;
+    load_case("late_slots");
+    start_job();
+    finish_job();
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      channel_spread[channel] = SPREAD;
+      channel_late_slots[channel] = 0;
+    end
   endtask
 
   // The next job's first activation beat and registers are offered while
@@ -1202,6 +1234,8 @@ module wfe_tb;
     finish_job();
     clear_events(EVENTS_DONE, "after the first core reset");
     check_start_in_core_reset();
+    check_events_in_core_reset();
+    sweep_start_at_core_reset();
 
     measure_flush_end();
     sweep_channel_in_core_flush();
@@ -1427,6 +1461,94 @@ module wfe_tb;
     start_job(0);
     finish_job();
     clear_events(EVENTS_DONE, "after the START held through the core reset");
+  endtask
+
+  // An EVENTS clear written in a core reset is held like CTRL and answered
+  // only after the reset. It then acts on the empty register, and a START
+  // written next is rejected in the flush, so REJECTED must read set.
+  task automatic check_events_in_core_reset();
+    @(core_drive);
+    #(0.3 * period);
+    assert_core_reset();
+    wait_core(4);
+    expect_register(REG_EVENTS, 32'hffff_ffff, 0, "EVENTS read in the core reset");
+    fork
+      axil_write(REG_EVENTS, EVENTS_ALL);
+      begin
+        wait_core(CORE_RESET_CYCLES);
+        @(cfg_drive);
+        core_rst_n = 1;
+        core_release_edge = core_cycle;
+      end
+    join
+    load_state = LOAD_CLOSED;
+    if (response_edge <= core_release_edge + SYNCHRONIZER_EDGES) begin
+      fail($sformatf("EVENTS written in the core reset answered at core edge %0d, before the reset ended (pin released after edge %0d)", response_edge, core_release_edge));
+    end
+    if (response_edge > core_release_edge + HELD_WRITE_EDGES) begin
+      fail($sformatf("EVENTS written in the core reset answered at core edge %0d, pin released after edge %0d", response_edge, core_release_edge));
+    end
+    $display("EVENTS held through the core reset, answered %0d core edges after the release", response_edge - core_release_edge);
+    axil_write(REG_CTRL, CTRL_START);
+    expect_register(REG_EVENTS, EVENTS_ALL, EVENTS_REJECTED, "EVENTS after a held clear and a START");
+    wait_ready("READY after the core reset with a clear held");
+    clear_events(EVENTS_REJECTED, "after the clear held through the core reset");
+  endtask
+
+  // The core reset falls at each core edge around the one at which a START
+  // acts. A START that acts up to the first core edge after the fall is
+  // answered and lost with the core state, so EVENTS reads zero after the
+  // reset. A later one is held and rejected. Every step must end in one of
+  // these two ways, and the sweep must see both, with a lost START at the
+  // very first edge after the fall.
+  task automatic sweep_start_at_core_reset();
+    longint fall_edge;
+    longint act_edge;
+    int     held;
+    int     lost_at_fall;
+    held = 0;
+    lost_at_fall = 0;
+    configure_from("core_second");
+    for (int offset = 0; offset < FALL_OFFSETS; offset++) begin
+      stop_streams();
+      @(cfg_drive);
+      fork
+        axil_write(REG_CTRL, CTRL_START);
+        begin
+          wait_core(offset);
+          #(0.3 * period);
+          fall_edge = core_cycle + 1;
+          assert_core_reset();
+          wait_core(CORE_RESET_CYCLES);
+          @(cfg_drive);
+          core_rst_n = 1;
+          core_release_edge = core_cycle;
+        end
+      join
+      load_state = LOAD_CLOSED;
+
+      // bvalid rises at the cfg edge that performs the write, one cfg cycle
+      // before the bench samples the response
+      act_edge = response_edge - 2;
+      if (response_edge > core_release_edge) begin
+        if (response_edge <= core_release_edge + SYNCHRONIZER_EDGES) fail($sformatf("START held in the core reset answered at core edge %0d, before the reset ended", response_edge));
+        expect_register(REG_EVENTS, EVENTS_ALL, EVENTS_REJECTED, $sformatf("EVENTS after a START held with the reset falling before edge %0d", fall_edge));
+        held++;
+      end else begin
+        if (act_edge > fall_edge) fail($sformatf("START acted at core edge %0d in the core reset, which fell before edge %0d", act_edge, fall_edge));
+        expect_register(REG_EVENTS, EVENTS_ALL, 0, $sformatf("EVENTS after a START that acted at edge %0d with the reset falling before edge %0d", act_edge, fall_edge));
+        if (act_edge == fall_edge) lost_at_fall++;
+      end
+      $display("START acted at core edge %0d, reset fell before edge %0d, %s", act_edge, fall_edge, response_edge > core_release_edge ? "held and rejected" : "answered and lost");
+      wait_ready("READY after a START around the core reset fall");
+      clear_events(response_edge > core_release_edge ? EVENTS_REJECTED : 0, "after a START around the core reset fall");
+    end
+    if (held == 0 || lost_at_fall == 0) fail("the core reset sweep did not span the edge at which a START is lost");
+
+    load_case("core_second");
+    start_job(0);
+    finish_job();
+    clear_events(EVENTS_DONE, "after the core reset sweep");
   endtask
 
   task automatic wait_offered(input int beat);
@@ -1824,6 +1946,155 @@ module wfe_tb;
     finish_sweep("recovery");
   endtask
 
+`ifdef WFE_PROBES
+  // PROBES
+  // Only our own make targets define WFE_PROBES. The sign-off runs build the
+  // bench against flat netlists, where none of these names exist.
+
+  logic [CHANNELS-1:0]  probe_data_valid;
+  logic [CHANNELS-1:0]  probe_credit_stall;
+  logic [CHANNELS-1:0]  probe_read_go;
+  logic [CHANNELS-1:0]  probe_core_reset_n;
+  logic [255:0]         probe_weight [CHANNELS];
+  real                  use_limit_ns;
+  int                   beats_checked [CHANNELS];
+  int                   beats_held [CHANNELS];
+  int                   beats_unqueued [CHANNELS];
+  real                  worst_use [CHANNELS];
+  int                   worst_beat [CHANNELS];
+
+  `define WFE_TB_PROBE(index) \
+    assign probe_data_valid[index] = dut.u_chan``index.u_dot_product.data_valid; \
+    assign probe_credit_stall[index] = dut.u_chan``index.u_reorder_read.credit_stall; \
+    assign probe_read_go[index] = dut.u_chan``index.u_reorder_read.read_go; \
+    assign probe_core_reset_n[index] = dut.u_chan``index.core_reset_n; \
+    assign probe_weight[index] = dut.u_chan``index.u_dot_product.weight_data;
+
+  `WFE_TB_PROBE(0)
+  `WFE_TB_PROBE(1)
+  `WFE_TB_PROBE(2)
+  `WFE_TB_PROBE(3)
+  `WFE_TB_PROBE(4)
+  `WFE_TB_PROBE(5)
+  `WFE_TB_PROBE(6)
+  `WFE_TB_PROBE(7)
+
+  initial begin
+    wait (setup_done);
+    if (!$value$plusargs("use_limit_ns=%f", use_limit_ns)) use_limit_ns = 0.0;
+  end
+
+  // Every partition leaves the core reset at the same edge as the top
+  always begin
+    @(core_sample);
+    if (probe_core_reset_n !== {CHANNELS{dut.core_reset_n}}) begin
+      fail($sformatf("partition core resets read %b with the top's at %b", probe_core_reset_n, dut.core_reset_n));
+    end
+  end
+
+  // Landing to use. A beat is used at the core edge at which the dot
+  // product's operand register takes it. Beats are used in request order,
+  // so the k-th use of a job is its k-th request. The limit counts from
+  // ready(k), the edge at which beat k and every older beat have landed,
+  // but a beat may also follow the previous use by one core cycle. The
+  // worst time is taken over beats that did not queue behind the previous
+  // one, since a queued beat meets the rule through the second term. A beat
+  // whose read waited on the partial-sum credit is counted apart, and its
+  // mark follows it from the read decision to the use.
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : use_probe
+    int   used;
+    int   job;
+    real  ready;
+    real  last_use;
+    real  landed;
+    real  use_time;
+    real  bound;
+    real  limit;
+    logic credit_held;
+    logic credit_waited;
+    logic waited_reads [$];
+
+    initial begin
+      used = 0;
+      job = 0;
+      credit_waited = 0;
+      beats_checked[channel] = 0;
+      beats_held[channel] = 0;
+      beats_unqueued[channel] = 0;
+      worst_use[channel] = 0.0;
+      worst_beat[channel] = -1;
+    end
+
+    always begin
+      @(core_sample);
+      if (job != job_number) begin
+        job = job_number;
+        used = 0;
+        ready = 0.0;
+        credit_waited = 0;
+        waited_reads.delete();
+      end
+      if (probe_credit_stall[channel]) credit_waited = 1;
+      if (probe_read_go[channel]) begin
+        waited_reads.push_back(credit_waited);
+        credit_waited = 0;
+      end
+      if (probe_data_valid[channel] && core_rst_n) begin
+        credit_held = waited_reads.size() > 0 ? waited_reads.pop_front() : 1'b0;
+        use_time = $realtime + skew;
+        landed = used < 8192 ? channel_slot[channel].u_channel.landed_at[used] : 0.0;
+        if (landed == 0.0) fail($sformatf("channel %0d beat %0d of job %0d used before it landed", channel, used, job));
+        if (probe_weight[channel] !== channel_slot[channel].u_channel.weight_beat(job_seed, 4'(channel), job_wbase + 28'(used))) begin
+          fail($sformatf("channel %0d beat %0d of job %0d used with other weights", channel, used, job));
+        end
+        limit = use_limit_ns > 0.0 ? use_limit_ns : 3.0 * channel_cycle[channel] + 6.0 * period;
+        if (landed > ready) ready = landed;
+        bound = ready + limit;
+        if (used > 0 && last_use + period > bound) bound = last_use + period;
+        if (credit_held) begin
+          beats_held[channel]++;
+        end else begin
+          beats_checked[channel]++;
+          if (used == 0 || use_time > last_use + period + 0.001) begin
+            beats_unqueued[channel]++;
+            if (use_time - ready > worst_use[channel]) begin
+              worst_use[channel] = use_time - ready;
+              worst_beat[channel] = used;
+            end
+          end
+          if (use_time > bound + 0.001) begin
+            fail($sformatf("channel %0d beat %0d used %0.3f ns after it and every older beat landed, limit %0.3f ns", channel, used, use_time - ready, limit));
+          end
+        end
+        last_use = use_time;
+        used++;
+      end
+    end
+  end
+
+  task automatic report_probes();
+    int  checked;
+    int  held;
+    int  unqueued;
+    int  worst_channel;
+    checked = 0;
+    held = 0;
+    unqueued = 0;
+    worst_channel = 0;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      checked += beats_checked[channel];
+      held += beats_held[channel];
+      unqueued += beats_unqueued[channel];
+      if (worst_use[channel] > worst_use[worst_channel]) worst_channel = channel;
+      $display("landing to use, channel %0d: %0d beats, worst %0.3f ns", channel, beats_checked[channel], worst_use[channel]);
+    end
+    $display("landing to use: %0d beats checked, %0d not queued, %0d held by the partial-sum credit, worst %0.3f ns (%0.2f core cycles) on channel %0d beat %0d, limit %0.3f ns",
+             checked, unqueued, held, worst_use[worst_channel], worst_use[worst_channel] / period, worst_channel, worst_beat[worst_channel],
+             use_limit_ns > 0.0 ? use_limit_ns : 3.0 * channel_cycle[worst_channel] + 6.0 * period);
+    if (checked == 0) fail("landing to use: no beat was used");
+  endtask
+`endif
+
   // RUN SELECTION
 
   initial begin
@@ -1866,6 +2137,8 @@ module wfe_tb;
       channel_stray[channel] = 0;
       channel_late_every[channel] = 0;
       channel_stray_every[channel] = 0;
+      channel_spread[channel] = SPREAD;
+      channel_late_slots[channel] = 0;
       reuse_seen[channel] = 0;
     end
     core_run = 1;
@@ -1921,6 +2194,9 @@ module wfe_tb;
       "abort": test_abort();
       default: fail({"no run named ", test_name});
     endcase
+`ifdef WFE_PROBES
+    report_probes();
+`endif
     $display("BENCH PASS");
     $finish;
   end

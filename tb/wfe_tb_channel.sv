@@ -22,6 +22,7 @@ module wfe_tb_channel (
   input  logic         stray_after_reset,
   input  int           late_every,       // every Nth request answered LATE_CYCLES late
   input  int           stray_every,      // one beat in N sent twice, the copy inverted
+  input  int           late_slots,       // cycles added to one slot in 16 after the first lap
   input  logic [31:0]  random_seed,
   input  int           mode,
   input  int           job_number,
@@ -47,6 +48,9 @@ module wfe_tb_channel (
   localparam int SCAN_LIMIT = 17;
   localparam int LATE_CYCLES = 200;
   localparam int COPY_CYCLES = 2;               // copy follows its beat by this many cycles
+  localparam int SLOTS = 128;
+  localparam int LATE_SLOT_STRIDE = 16;
+  localparam int BEAT_LIMIT = 8192;
 
   typedef struct {
     logic [27:0] address;
@@ -54,6 +58,7 @@ module wfe_tb_channel (
     logic [31:0] seed;
     real         due;
     int          row;                    // -1 for a beat of no job
+    int          number;                 // request of the job, from 0
     int          job;
   } request_t;
 
@@ -83,6 +88,7 @@ module wfe_tb_channel (
   int          copy_wait;
   logic [6:0]  copy_tag;
   logic [255:0] copy_data;
+  real          landed_at [BEAT_LIMIT];  // edge that took each job beat, 0 before it lands
 
   initial begin
     req_ready = 0;
@@ -164,6 +170,7 @@ module wfe_tb_channel (
     requests = 0;
     first_landing = 0.0;
     last_landing = 0.0;
+    for (int beat = 0; beat < BEAT_LIMIT; beat++) landed_at[beat] = 0.0;
   endtask
 
   task automatic forget();
@@ -182,9 +189,11 @@ module wfe_tb_channel (
   task automatic accept(input logic [27:0] address, input logic [6:0] tag);
     logic [27:0] expected;
     int          row;
+    int          number;
     if (tag_busy[tag]) fail($sformatf("request tag %0d reused while outstanding", tag));
     if (pending.size() >= 128) fail("more than 128 requests outstanding");
     row = -1;
+    number = -1;
     if (mode == MODE_IDLE) begin
       fail($sformatf("request for %h with no job running", address));
     end else if (mode == MODE_JOB) begin
@@ -197,6 +206,7 @@ module wfe_tb_channel (
         fail($sformatf("request for %h, expected %h (request %0d of the job)", address, expected, requests));
       end
       row = beats_requested / job_slice;
+      number = beats_requested;
       if (row > max_row) max_row = row;
       beats_requested++;
       requests++;
@@ -206,6 +216,7 @@ module wfe_tb_channel (
     incoming.tag = tag;
     incoming.seed = job_seed;
     incoming.row = row;
+    incoming.number = number;
     incoming.job = current_job;
     incoming.due = $realtime - skew + latency;
     if (spread > 0 && next_random() % 4 == 0) begin
@@ -213,6 +224,13 @@ module wfe_tb_channel (
     end
     accepted++;
     if (late_every > 0 && accepted % late_every == 0) incoming.due += cycle * LATE_CYCLES;
+
+    // From the second lap on, each lap holds back another sixteenth of the
+    // slots, so every slot is answered late once while its old beat is
+    // still in the memory.
+    if (late_slots > 0 && number >= SLOTS && tag % LATE_SLOT_STRIDE == (number / SLOTS) % LATE_SLOT_STRIDE) begin
+      incoming.due += cycle * late_slots;
+    end
     pending.push_back(incoming);
     tag_busy[tag] = 1;
     outstanding = pending.size();
@@ -223,6 +241,7 @@ module wfe_tb_channel (
     if (first_landing == 0.0) first_landing = $realtime;
     last_landing = $realtime;
     if (beat.row < 0) return;
+    if (beat.number < BEAT_LIMIT) landed_at[beat.number] = $realtime - skew;
     beats_landed++;
     if (beat.row < ROW_LIMIT) row_beats[beat.row]++;
     while (rows_landed < ROW_LIMIT && rows_landed < job_rows && row_beats[rows_landed] == job_slice) begin
@@ -252,7 +271,7 @@ module wfe_tb_channel (
     real  limit;
     limit = $realtime - skew + cycle;
     choice = -1;
-    scan_limit = late_every > 0 ? 128 : SCAN_LIMIT;
+    scan_limit = late_every > 0 || late_slots > 0 ? SLOTS : SCAN_LIMIT;
     if (hold_response) begin
       rsp_valid = 0;
       presented = 0;
@@ -347,8 +366,12 @@ module wfe_tb_channel (
           rsp_data = {8{32'hdead_beef}};
           presented = 0;
         end
+        // Late slots take a request every other cycle, so that the reader
+        // catches up between two late beats and waits at the next one.
         if (hold_ready) begin
           req_ready = 0;
+        end else if (late_slots > 0) begin
+          req_ready = !req_ready;
         end else if (!random_ready) begin
           req_ready = 1;
         end else if (req_valid && !valid_before && ready_before && next_random() % 4 != 0) begin

@@ -1,0 +1,1 @@
+/^      stage_first <= 1'b0;/d
