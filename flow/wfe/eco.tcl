@@ -75,11 +75,46 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set eco_hold_margin $::env(ECO_HOLD_MARGIN)
 }
 
+# PORT BUFFERS
+# Placement gives every port a buffer of its own, and a later repair can
+# still take one away (R11: axil_araddr[2] and cfg_rst_n). Each input other
+# than a clock pin must meet only buffers, and each output must be driven by
+# one. A bare input gets a new buffer here; a bare output stops the stage.
+set block [ord::get_db_block]
+set port_buffer_cell BUFx2_ASAP7_75t_L
+set clock_ports {}
+foreach {mode sdc} $timing_modes {
+    set_mode $mode
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+}
+set bare_inputs {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set masters [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[$bterm getIoType] eq "INPUT"} {
+        if {[lsearch -not -regexp $masters {^(BUF|HB)}] >= 0} {
+            lappend bare_inputs [$bterm getName]
+        }
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+        if {[llength $masters] != 1 || ![regexp {^(BUF|HB)} [lindex $masters 0]]} {
+            error "eco: output [$bterm getName] is not driven by a buffer of its own ($masters)"
+        }
+    }
+}
+puts "eco ports: [llength $bare_inputs] inputs without a buffer of their own: $bare_inputs"
+
 # TIMING BEFORE
 lassign [time_routed before] setup_before hold_before
 puts [format "eco margins: setup %.1f ps, hold %.1f ps" $eco_setup_margin $eco_hold_margin]
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $bare_inputs]} {
     save_stage 5_eco
     report_scene_timing 5_eco
     puts [format "eco: nothing under the margins (setup %.1f ps, hold %.1f ps), 5_eco is 4_route unchanged" \
@@ -92,6 +127,10 @@ if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin} {
 remove_fillers
 set cells_before [cell_inventory]
 global_route -start_incremental
+foreach port_name $bare_inputs {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $port_name]] \
+        -buffer_name port_buffer -net_name port_net
+}
 if {![run_hook eco_repair]} {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -192,5 +231,5 @@ save_stage 5_eco
 # TIMING AFTER
 lassign [time_routed after] setup_after hold_after
 report_scene_timing 5_eco
-puts [format "eco: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d cells added, %d resized" \
-    $setup_before $setup_after $hold_before $hold_after [llength $added] [llength $resized]]
+puts [format "eco: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d cells added, %d resized, %d port buffers" \
+    $setup_before $setup_after $hold_before $hold_after [llength $added] [llength $resized] [llength $bare_inputs]]
