@@ -8,7 +8,7 @@ CHAN_LANES ?= 32
 CHAN_SOURCES = $(sort $(wildcard $(PROJECT_ROOT)/rtl/lib/*.sv)) $(sort $(wildcard $(PROJECT_ROOT)/rtl/chan/*.sv))
 FLOW_LIBRARY := $(wildcard $(PROJECT_ROOT)/flow/lib/*.tcl)
 
-.PHONY: chan-synth chan-floorplan chan-place chan-cts chan-route chan-final chan-views chan-abstract chan-clean \
+.PHONY: chan-readme-picture chan-synth chan-floorplan chan-place chan-cts chan-route chan-final chan-views chan-abstract chan-clean \
 	ci-chan-place wfe-synth
 
 # SYNTHESIS
@@ -80,6 +80,15 @@ $(CHAN_BUILD)/final.png: $(CHAN_BUILD)/final.def $(CHAN_FLOW)/image.tcl
 		> $(CHAN_BUILD)/logs/5_image.log 2>&1 || { tail -n 20 $(CHAN_BUILD)/logs/5_image.log; exit 1; }
 
 chan-final: $(CHAN_BUILD)/final.gds $(CHAN_BUILD)/final.png
+
+# A small copy of the routed partition for the run records, committed in runs/.
+CHAN_PICTURE_DEF ?= $(CHAN_BUILD)/final.def
+
+chan-readme-picture: $(CHAN_PICTURE_DEF) $(CHAN_FLOW)/image.tcl
+	cd $(PROJECT_ROOT) && BLOCK=wfe_chan PROJECT_ROOT=$(PROJECT_ROOT) BUILD_DIR=$(CHAN_BUILD) QT_QPA_PLATFORM=offscreen \
+		IMAGE_DEF=$(CHAN_PICTURE_DEF) IMAGE_FILE=$(PROJECT_ROOT)/runs/wfe_chan_layout.png IMAGE_WIDTH=500 \
+		openroad -no_init -no_splash -threads 2 -exit $(CHAN_FLOW)/image.tcl \
+		> $(CHAN_BUILD)/logs/readme_picture.log 2>&1 || { tail -n 20 $(CHAN_BUILD)/logs/readme_picture.log; exit 1; }
 
 # ABSTRACT
 # Each corner's view is written in a session of its own, so that it takes no
