@@ -120,7 +120,7 @@ estimates. A record follows for each run that decided something.
      - n/a
      - n/a
      - n/a
-     - reorder 27,352,712 states in 99 s, every check fails on a planted fault
+     - reorder 27,352,712 states in 99 s, every check fails on a planted fault (1e99b93)
    * - R9
      - wfe_chan
      - whole sign-off: PASS
@@ -130,7 +130,7 @@ estimates. A record follows for each run that decided something.
      - 0
      - 0
      - 54.4%
-     - two heads, held result beats and core writes; 60 ps shift margin on the crossings
+     - two heads, held result beats and core writes; 60 ps shift margin on the crossings (de9c717)
    * - R9a
      - wfe
      - routed trial
@@ -140,7 +140,7 @@ estimates. A record follows for each run that decided something.
      - 0
      - 0
      - n/a
-     - channel pin drivers; flat shift hold -38.8 SS, -58.5 FF
+     - channel pin drivers; flat shift hold -38.8 SS, -58.5 FF (4d3cdeb)
    * - R9b
      - wfe
      - routed trial
@@ -150,7 +150,7 @@ estimates. A record follows for each run that decided something.
      - 0
      - 0
      - n/a
-     - mux consensus term tied; flat shift hold -35.8 SS, -45.9 FF
+     - mux consensus term tied; flat shift hold -35.8 SS, -45.9 FF (working tree before fd1013b)
    * - R10
      - wfe_chan
      - whole sign-off: PASS
@@ -160,7 +160,7 @@ estimates. A record follows for each run that decided something.
      - 0
      - 0
      - 54.5%
-     - 120 ps shift margin on the crossings, 16,292 placed cells, IR 0.43%
+     - 120 ps shift margin on the crossings, 16,292 placed cells, IR 0.43% (fd1013b)
    * - R10
      - wfe
      - whole sign-off: PASS
@@ -170,4 +170,64 @@ estimates. A record follows for each run that decided something.
      - 0
      - 0
      - n/a
-     - IR 1.49% VDD, 1.71% VSS; check-flat func SS setup -6.9 (open)
+     - IR 1.49% VDD, 1.71% VSS; check-flat func SS setup -6.9 (open) (9b4ebbe)
+   * - R11a
+     - wfe
+     - routed trial
+     - core +2.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - n/a
+     - a retiming stage for each far partition beside its pins; res_ready setup +2.9 behind two padding delay cells (working tree of c7aed15)
+   * - R11b
+     - wfe
+     - routed trial with ECO
+     - core +21.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+     - hold repair after the tree pads only missed ends; route +14.1, ECO +21.0; check-flat setup +2.3 (pc3_req_ready), hold +9.3 (working tree of 8c7a8c9)
+   * - R11
+     - wfe_chan
+     - clean make signoff: PASS
+     - func SS +48.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - RTL and layout as R10, frozen outline 9,659.8 um2, 16,292 placed cells, IR 0.43% (e7d4bd9)
+   * - R11
+     - wfe
+     - clean make signoff: FAIL (electrical)
+     - func SS +24.9
+     - 0
+     - +5.7 (shift FF)
+     - 0
+     - 0
+     - n/a
+     - 29 checks pass, electrical fails on 2 port buffers; IR 1.49% VDD, 1.73% VSS; 367 mW; all own checks pass (e7d4bd9)
+   * - R11e
+     - wfe
+     - ECO on the R11 routed top, electrical only: PASS
+     - core +21.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - n/a
+     - two port buffers restored, 24 nets rerouted (b753cdb)
+   * - R11f
+     - both
+     - function checks on the R11 layouts: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - new tests; top mutants 29 of 30 and 19 of 20, partition 30 and 20; check-mutants 4 of 4 caught; landing to use 7.50 ns (7c85c80)

@@ -1,18 +1,18 @@
 name,figure,value
 wfe,bench_weight_gbps,201.1
-wfe,cell_area_um2,4189.07
+wfe,cell_area_um2,4358.27
 wfe,core_area_um2,253382
 wfe,die_area_um2,256078
 wfe,excepted_endpoints,80
 wfe,exceptions,17
-wfe,hold_slack_ns,0.005579
+wfe,hold_slack_ns,0.005654
 wfe,max_delays_ns,0.8
 wfe,period_ns,1
-wfe,power_mw,365.178
-wfe,setup_slack_ns,0.007149
-wfe,synth_cells,12592
-wfe,timed_endpoints,29827
-wfe,wire_length_um,639234
+wfe,power_mw,367.02
+wfe,setup_slack_ns,0.024944
+wfe,synth_cells,15055
+wfe,timed_endpoints,33877
+wfe,wire_length_um,689459
 wfe_chan,bench_weight_gbps,201.1
 wfe_chan,cell_area_um2,2305.03
 wfe_chan,core_area_um2,9235.26

@@ -1,0 +1,348 @@
+Integration notes
+=================
+
+.. |run| replace:: R11
+.. |commit| replace:: e7d4bd9
+
+The block ``wfe`` is handed to the chip top as one hard macro: an L-shaped
+ASAP7 layout that contains eight copies of the partition ``wfe_chan``, two
+merge banks and the top's own logic, closed at a 1.0 GHz core clock. This note
+gives what the chip needs to place, power, clock, constrain and test it. The
+ports and their behaviour are given in the interface specification, and the
+figures below marked (|run|, commit |commit|) come from the signed-off run
+that the hand-off views were made from.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into one folder from the
+final databases, without rebuilding them, and lists every file with its size
+and SHA-256 in a manifest, together with the run and the commit.
+
+============================  ======================================  =====================================
+View                          Top (``wfe``)                           Partition (``wfe_chan``)
+============================  ======================================  =====================================
+Layout                        GDS with the partitions merged          GDS
+Abstract                      LEF, obstructions fitted to the L       LEF the top was built with
+Netlist                       with and without fill and taps          with and without fill and taps
+Parasitics                    SPEF for SS, TT and FF                  SPEF for SS, TT and FF
+Constraints                   ``func`` and ``shift``                  ``func`` and ``shift``
+Timing model                                                          Liberty, each mode at SS, TT and FF
+============================  ======================================  =====================================
+
+- The kit has one set of extraction rules, so the three SPEF files of a level
+  are one extraction under three names.
+- Each Liberty model of the partition is written in a session of its own,
+  from the mode's constraints less the port drivers and the global derates,
+  so that it holds one corner's delays only. The chip applies its own
+  derates. The model leaves out the exceptions that end inside the
+  partition, so its reset inputs carry ordinary checks, and the top's
+  constraints bound those pins themselves. Each library is named for its
+  mode and corner (``wfe_chan_func_SS``), and its cell is ``wfe_chan``.
+- The netlists with fill and taps carry supply pins, for LVS. The others
+  leave both out.
+- The constraints source the sign-off helper (``/opt/signoff/sdc.tcl``) for
+  the reference points of the port budgets, so the chip's timer must find it
+  at that path.
+
+The same target times the top again from the delivered files alone, with
+the partition by its delivered model, and compares the worst slack of each
+mode with the sign-off figures of the same layout. It also loads every GDS
+and LEF, and checks that no shape of the top reaches into the notch. Any
+error, or a slack difference over 10 ps, fails it. On the R11 layouts func
+mode and every hold read within 4.4 ps of sign-off, and shift setup 43.5 ps
+(SS) and 19.5 ps (FF) lower, on ``core_rst_n`` into the partitions: the
+shift-mode model checks that pin with its own setup arc, where sign-off used
+the views written from the func constraints. That difference is open.
+
+Outline
+-------
+
+The outline is frozen. The die is an L of 992.088 x 258.12 um (256,078 um2
+for its bounding box), and each partition is 113.94 x 84.78 um.
+
+============  =====================  ====================  ==========================================
+Region        x (um)                 y (um)                Contents
+============  =====================  ====================  ==========================================
+Long leg      0 to 992.088           0 to 129.06           partitions at y 4.05 to 88.83, strip above
+Short leg     0 to 248.022           129.06 to 258.12      merge banks, scheduler, stream logic
+Notch         248.022 to 992.088     129.06 to 258.12      free
+============  =====================  ====================  ==========================================
+
+Partition ``N`` stands at x = 5.184 + 123.984 N um, y = 4.05 um.
+
+The notch belongs to the chip, which uses it for the network router. The
+block has no cell, wire, via or pin shape there on any layer, and the LEF
+obstructs only the two rectangles of the L. Over the L, every layer from M1
+to M9 is obstructed, so the chip routes around the block, not over it.
+
+Pins
+----
+
+Every signal pin is a 0.4 um shape on a routing track, at the die edge and
+reaching into the die. The table is written from the top's final DEF.
+
+.. Written by scripts/handoff/pin_table.py from the top's final DEF, 3089 signal pins.
+
+============================  ====  ====================  =====  ====================
+Group                         Pins  Edge                  Layer  Position (um)
+============================  ====  ====================  =====  ====================
+scan_in, scan_out             36    long leg, north edge  M5     x 250.044 to 946.908
+axil_*                        106   long leg, north edge  M5     x 253.116 to 294.204
+scan_clk, scan_mode, scan_en  3     long leg, north edge  M5     x 294.588 to 295.356
+core_rst_n                    1     long leg, north edge  M5     x 486.252
+core_clk                      1     long leg, north edge  M5     x 488.268
+cfg_clk                       1     long leg, north edge  M5     x 490.236
+cfg_rst_n                     1     long leg, north edge  M5     x 492.252
+act_*                         258   notch, west edge      M4     y 131.052 to 191.580
+res_*                         258   notch, west edge      M4     y 195.612 to 256.140
+channel 0                     303   south                 M5     x 9.324 to 75.948
+channel 1                     303   south                 M5     x 133.308 to 199.932
+channel 2                     303   south                 M5     x 257.292 to 323.916
+channel 3                     303   south                 M5     x 381.276 to 447.900
+channel 4                     303   south                 M5     x 505.260 to 571.884
+channel 5                     303   south                 M5     x 629.244 to 695.868
+channel 6                     303   south                 M5     x 753.228 to 819.852
+channel 7                     303   south                 M5     x 877.212 to 943.836
+============================  ====  ====================  =====  ====================
+
+- A channel's pins (``pcN_rsp_*``, ``pcN_req_*``, ``ch_clkN``,
+  ``ch_rst_nN``) stand on the south edge directly below the partition pins
+  that they feed, PC0 to PC7 from west to east. From west to east under each
+  partition: ``req_*``, ``rsp_data[127:0]``, ``ch_clkN`` and ``ch_rst_nN``,
+  ``rsp_data[255:128]``, then ``rsp_valid`` and ``rsp_tag``.
+- On the west edge of the notch the pins run upward, evenly spaced:
+  ``act_valid``, ``act_ready``, ``act_data[0]`` to ``act_data[255]``, then
+  ``res_valid``, ``res_ready``, ``res_data[0]`` to ``res_data[255]``.
+- On the north edge of the long leg the ``axil_*`` pins run east from the
+  notch corner in name order at a 0.384 um pitch, followed by ``scan_clk``,
+  ``scan_mode`` and ``scan_en``. Each ``scan_in`` and ``scan_out`` pin stands
+  above its partition's scan pin. The four clock and reset pins sit midway
+  between the core clock pins of PC0 and PC7, 2 um apart.
+
+Layers and power
+----------------
+
+========== =============== ======================================================
+Level      Signal layers   Power
+========== =============== ======================================================
+Partition  M1 to M6        rails on M1 and M2, straps on M5 and M6, supply pins
+                           on the M6 straps
+Top        M1 to M7        rails on M1 and M2, M5 straps at 5.4 um, M6 at
+                           10.8 um, M7 straps 0.544 um wide at 2.7 um onto the
+                           partitions' M6 pins, M8 and M9 mesh
+========== =============== ======================================================
+
+M8 and M9 carry power only. The block's supply pins are its M9 straps, which
+run north to south, 2 um wide, one for each rail every 6 um: VSS at
+x = 2.08 + 6k um and VDD at x = 5.08 + 6k um. They span the full height in
+the short leg and the long leg's height east of it.
+
+The chip must feed the M9 straps from bumps on a 40 um checkerboard with
+16 um pads, centred at (20 + 40 i, 20 + 40 j) um. A bump is VDD where i + j
+is even and VSS where it is odd, and 47 VDD and 46 VSS bumps fall inside the
+L. Each pad then covers two or three straps of its own rail. Sign-off feeds
+every bump as three points along each such strap under its pad.
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add: 2.5% for the top, whose grid carries the whole block's
+current from the bumps, and 0.5% for the partition. At sign-off the top read
+1.73% and the partition 0.43% (|run|, commit |commit|). The chip's own drop
+to the bumps is not part of either share.
+
+Clocks
+------
+
+============  ==========  ==========================  ================================================
+Clock         Period      Source                      Arrival at the block's pin
+============  ==========  ==========================  ================================================
+``core_clk``  1.0 ns      chip PLL                    balanced to the block's insertion delay (below)
+``cfg_clk``   2.0 ns      ``core_clk`` / 2 outside    rising edges aligned with ``core_clk``'s
+``ch_clkN``   1.25 ns     PHY of channel N            edge against which the channel's data is timed
+``scan_clk``  10 ns       tester                      any, ``shift`` mode only
+============  ==========  ==========================  ================================================
+
+The stream budgets (500 ps in and out on ``act_*`` and ``res_*``) count
+from the mean arrival of ``core_clk`` at the block's port registers, not from
+its pin. The chip's tree must therefore take the block's insertion delay from
+the ``core_clk`` pin to those registers as the sink latency of the pin, so
+that the partner's clock edge reaches the partner's registers at the same
+time (interface specification, section Clock arrival at the ports). The mean
+arrivals at sign-off were:
+
+=========  ============  ============  ============
+Corner     ``core_clk``  ``cfg_clk``   ``scan_clk``
+=========  ============  ============  ============
+SS         404 ps        414 ps        752 ps
+TT         300 ps        303 ps        566 ps
+FF         241 ps        238 ps        462 ps
+=========  ============  ============  ============
+
+(|run|, commit |commit|)
+
+- ``cfg_clk`` is ``core_clk`` divided by two outside the block. Paths between
+  the two clocks are timed as synchronous both ways, so the tightest gets one
+  core period, and the block balances its ``cfg_clk`` tree to its ``core_clk``
+  tree. The chip must deliver both with their rising edges aligned at the
+  pins. Any offset there comes out of the slack of those paths, beyond the
+  setup uncertainty of 30 ps on ``core_clk`` and 60 ps on ``cfg_clk`` and the
+  hold uncertainty of 10 ps. Hold binds: at FF the paths from ``core_clk`` to
+  ``cfg_clk`` keep 10.6 ps and those the other way 16.5 ps (|run|, commit
+  |commit|), so ``cfg_clk`` must reach its pin no more than 10 ps after
+  ``core_clk`` and no more than 16 ps before it.
+- Each ``ch_clkN`` comes from the PHY of its channel's controller and is
+  asynchronous to ``core_clk`` and to the other channels. The top has no
+  register on it, so the channel budgets count from the ``ch_clkN`` pin edge
+  (see Port budgets). The chip needs no balancing on these clocks, only the
+  PHY's data timed to the clock at the block's pins.
+- ``scan_clk`` reaches every register through the scan clock muxes when
+  ``scan_mode`` is 1. The scan budgets count from its mean arrival at the
+  registers, as given above.
+
+Port budgets
+------------
+
+Every budget is met with the port driven by a BUFx4_ASAP7_75t_L and loaded
+with 4 fF, and every minimum delay is 0 ps. The constraints take the
+reference point from the sign-off helper's ``at_mean_arrival``, which names the
+register whose clock arrival is nearest the mean over the clock's registers
+at every corner. Before the tree is built it gives the clock's pin edge.
+
+====================  ============  ==========  ===========  ============================================
+Ports                 Clock         Input (ps)  Output (ps)  Counted from, at the top
+====================  ============  ==========  ===========  ============================================
+``pcN_rsp_*``         ``ch_clkN``   560                      ``ch_clkN`` pin edge
+``pcN_req_*``         ``ch_clkN``   560         550          ``ch_clkN`` pin edge
+``act_*``, ``res_*``  ``core_clk``  500         500          mean ``core_clk`` arrival at port registers
+``axil_*``            ``cfg_clk``   800         800          mean ``cfg_clk`` arrival at port registers
+scan ports (shift)    ``scan_clk``  4,000       4,000        mean ``scan_clk`` arrival at registers
+resets                own clock     0                        pin edge, 800 ps to each synchronizer
+====================  ============  ==========  ===========  ============================================
+
+The request input is ``pcN_req_ready``.
+
+Inside the partition the channel ports count from the mean ``ch_clk``
+arrival at the partition's own port registers, and its core-side ports
+(450 ps) from the mean ``core_clk`` arrival there. The difference between the
+two levels on the channel side is the partition's channel clock insertion
+(about 160 ps at SS through the scan mux and the partition's tree). Flat
+timing of both levels counts from the partition's registers, and so does the
+chip when it times the channel interface through the delivered views.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in the level that uses it, so the chip may drive them from any
+clock or none. The top bounds each wire from a reset pin to its synchronizer
+to 800 ps, with no hold check.
+
+=================  ============  ==============================================================
+Reset              Clock         Resets
+=================  ============  ==============================================================
+``core_rst_n``     ``core_clk``  scheduler, merge, packer and every partition's core side
+``cfg_rst_n``      ``cfg_clk``   register file
+``ch_rst_nN``      ``ch_clkN``   channel N's side of partition N
+=================  ============  ==============================================================
+
+- ``ch_rst_nN`` must also reset channel N's controller, so that no response
+  to a request from before the reset arrives after it.
+- At power-up every reset, each ``ch_rst_nN`` included, must be asserted
+  together.
+- Each must be held low for at least four cycles of its own clock, except
+  ``ch_rst_nN``, whose clock may stop while it is low.
+- The releases need no order. The top and every partition start in the flush
+  state whatever the order in which their synchronizers release, and READY
+  rises once the flush and the bank sweep have finished and every channel
+  is up.
+- A channel reset ends on the tenth ``ch_clkN`` edge after its pin rises.
+- In ``shift`` mode every synchronized reset is held inactive.
+
+What each reset does alone, as seen at the ports, is given in the interface
+specification (section Aborts and resets).
+
+Scan
+----
+
+The block has 18 chains, each within one clock domain. Chains 2N (channel
+clock) and 2N + 1 (core clock) run through partition N, chain 16 holds the
+top's core-clock registers and chain 17 its cfg-clock registers. Every scan
+flop has only an inverted output, so each chain's output is the complement of
+its input after an odd number of stages.
+
+============  ============  ===================  ==========
+Chains        Clock         Registers per chain  Output
+============  ============  ===================  ==========
+0, 2 to 14    ``ch_clkN``   883                  inverted
+1, 3 to 15    ``core_clk``  2,267                inverted
+16            ``core_clk``  4,527                inverted
+17            ``cfg_clk``   145                  inverted
+============  ============  ===================  ==========
+
+(|run|, commit |commit|, 29,872 scan flops)
+
+- ``scan_mode`` is static: 1 for the whole test, so that ``scan_clk`` clocks
+  every register and the synchronized resets stay inactive, 0 in functional
+  operation.
+- ``scan_en`` is 1 to shift and 0 to capture. It is a port like ``scan_in``,
+  timed against ``scan_clk``, and may change up to 4,000 ps after a
+  ``scan_clk`` edge.
+- The tester owns 40% of the 10 ns period on each side of every scan port,
+  counted from the mean ``scan_clk`` arrival given under Clocks.
+
+Delay cells on the top's inputs
+-------------------------------
+
+The top carries many hold and delay cells (HB*) on its inputs, nearly all on
+the response inputs. The top's channel budgets count from the ``ch_clkN`` pin
+edge, because the top has no register on ``ch_clkN``, while the partition's
+registers take that edge about 160 ps later at SS. A response bit with the
+0 ps minimum input delay then needs that much delay before the partition's
+register to meet hold, and the repair adds it as HB cells in front of the
+partition pin. Flat timing, which counts from the partition's registers,
+would not ask for them. The cells are real in the netlist and the GDS, and
+the chip must keep them.
+
+===================  ======  ===========  ========  ========  ============
+Inputs               Ports   With cells   HB cells  um2       Leakage (uW)
+===================  ======  ===========  ========  ========  ============
+``pcN_rsp_*``        2,112   2,112        6,622     558.0     2.742
+``pcN_req_ready``    8       8            25        2.1       0.010
+``act_*``            257     44           54        3.2       0.188
+``res_ready``        1       1            3         0.3       0.001
+``axil_*``           65      22           30        1.8       0.029
+``scan_*``           21      11           36        2.2       0.068
+clocks and resets    20      9            11        0.6       0.019
+All inputs           2,484   2,207        6,781     568.2     3.059
+Whole top                                 9,843     755.7     7.031
+===================  ======  ===========  ========  ========  ============
+
+(|run|, commit |commit|. Area and leakage from the kit's TT Liberty, leakage
+as the mean over input states.)
+
+The response paths keep ample setup slack with these cells. In ``func``
+mode the worst response input path has 412 ps of setup slack at SS, of which
+its four HB cells take 203 ps, and the response inputs keep 44 ps of hold
+slack at FF (|run|, commit |commit|).
+
+``pcN_req_ready`` is the exception. It acts in the cycle it is sampled, and
+its two HB4 cells at the top (178 ps) and three more inside the partition
+leave +2.3 ps of setup slack at SS in flat timing, against +195.7 ps in the
+top's own timing through the views (|run|, commit |commit|). Counting the
+top's channel budgets from the partition's channel clock arrival would
+remove the top's cells. That change needs a new layout of the top and is
+open.
+
+Estimates
+---------
+
+These figures rest on models, not on layout views of the memories:
+
+- The register files, the activation SRAM and the merge banks have a typical
+  timing view only. Every corner uses it, with 10% of derate either way on the
+  macros' own delays, so every path through them is an estimate.
+- The IR drop takes a fixed power for each macro: 2.0 mW for each
+  fakeregfile_128x64, 3.5 mW for each fakeram7_64x256 and 1.2 mW for each
+  fakeram7_256x34.
+- The macros have no layout in the kit and stay empty cells in the GDS, so
+  DRC and LVS of the block hold for the standard cells and wiring only.

@@ -9,48 +9,64 @@ clock, with 42 SRAM macros.
 
 ![Routed top level](runs/wfe_layout.png)
 
-The picture is the routed top (run R10): the eight partitions along the south
-edge of the L, the top strip above them with its buses, the merge banks and
-stream logic in the short leg at the west, and the notch for the network
-router cut out of the north-east.
+The picture is the routed top of run R11: the eight partitions
+along the south edge of the L, the top strip above them with its buses and
+the far partitions' retiming stages, the merge banks and stream logic in the
+short leg at the west, and the notch for the network router cut out of the
+north-east. `runs/wfe_chan_layout.png` shows one routed partition.
 
-Both levels pass their whole sign-off runs (`SIGNOFF PASS wfe_chan` and
-`SIGNOFF PASS wfe`, run R10). **The block is not yet signed off**, because
-one of the project's own checks, flat timing across both netlists, misses
-func SS setup by 6.9 ps on five paths into u_chan7; it stands in
-`signoff/pending`.
+The RTL and the outline are frozen. Run R11 is one `make signoff` from a
+clean checkout of commit e7d4bd9 with an empty build folder: both levels from
+their sources to GDS, both whole sign-off runs and every own check. The
+partition gives `SIGNOFF PASS wfe_chan`, and every own check passes, flat
+timing of both netlists included. The top's run passes 29 checks and fails
+one, `electrical/port_buffers`, because two ports lost the buffers that
+placement had given them. **The block is therefore not signed off**, and
+release 1.0 is not made. The ECO stage now restores any port buffer that a
+repair removed: on the R11 database it added the two buffers, and sign-off's
+electrical check then passed (R11e). The item stands in `signoff/pending`
+until the next clean run.
 
 ## Targets and results
 
-| Target | Required | Measured | Run |
+Each figure names its run and the commit that the run was made from. R11 is
+the clean `make signoff` at e7d4bd9. R11f is sign-off's function checks
+(bench, coverage, mutants, gate simulation, faults) and the own test checks
+at 7c85c80, which adds tests only, on the same layouts.
+
+| Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Weight throughput, workload run | at least 194.56 GB/s | 201.1 GB/s | R10 |
-| Landing to use in the dot product | 10 ns | 9.75 ns by construction; both halves asserted in every bench run | R10, M2 |
-| Setup, partition, routed | no negative slack | +48.3 ps (func SS), +5,145 ps (shift SS) | R10 |
-| Hold, partition, routed | no negative slack | +9.4 ps (func and shift FF) | R10 |
-| Setup and hold, top with the partition's views | no negative slack | +7.1 ps setup (func SS), +5.6 ps hold (shift FF), 42 of 42 items | R10 |
-| Flat timing across both levels | no negative slack | shift hold +24.5 ps (SS), +6.6 ps (FF); func setup -6.9 ps (SS, fails) | R10, check-flat |
-| core_clk insertion and skew across both levels | 600 ps, 100 ps | 399.2 to 455.3 ps, 56.1 ps (SS) | R10, check-clocks |
-| cfg_clk against core_clk | 100 ps | within core_clk's window, 56.1 ps (SS) | R10, check-clocks |
-| ch_clk insertion and skew per partition | 350 ps, 80 ps | 182.0 to 203.8 ps, 20.4 ps (SS) | R10, check-clocks |
-| Gray pointers, source to first stage | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R10, check-gray |
-| Scan shift through every chain | all 18 chains | 18 chains, 29,062 flops, on the final netlists | R10, check-scan |
-| SLVT share of cells | at most 32% | 5.8% of the block (5.7% partition) | R10, check-vt |
-| Partition utilization | 54% | 54.5% routed | R10 |
-| Plain channels between partitions | at most 12 um | 10.0 um | R5 |
-| Static IR drop, partition | 0.5% share | 0.43% VDD, 0.38% VSS | R10 |
-| Static IR drop, top | 2.5% share | 1.49% VDD, 1.71% VSS | R10 |
-| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R10 |
-| Cells, top | about 14,000 (estimate) | 35,626 placed, 12,292 of them delay cells, most padding hold on the partitions' inputs | R10 |
-| Cells, whole block | about 206,000 (estimate) | 165,962 placed | R10, check-vt |
-| Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R10 |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 28 of 30, 19 of 20 (top) | R10 |
+| Weight throughput, workload run with one pseudo-channel at 120 ns | at least 194.56 GB/s | 201.1 GB/s on the RTL and on both gate netlists | R11, e7d4bd9 |
+| No row released before its eight partial sums | planted fault caught | the bench's landing check fails at 747.9 ns with a row released on its seventh sum | R11, e7d4bd9 |
+| Landing to use in the dot product | 3 channel + 6 core cycles (9.75 ns) | 7.50 ns worst over every beat of the workload and handshake runs | R11f, 7c85c80 |
+| Setup, partition | no negative slack | +48.3 ps (func SS) | R11, e7d4bd9 |
+| Hold, partition | no negative slack | +9.4 ps (FF) | R11, e7d4bd9 |
+| Setup and hold, top with the partition's views | no negative slack | +24.9 ps setup (func SS, `res_ready`), +5.7 ps hold (shift FF, `act_data`), 42 of 42 slack items | R11, e7d4bd9 |
+| Flat timing across both levels | no negative slack | setup +2.3 ps (func SS), hold +9.3 ps (shift FF) | R11, e7d4bd9 |
+| core_clk insertion and skew across both levels | 600 ps, 100 ps | 418.1 to 454.7 ps, 36.6 ps (SS) | R11, e7d4bd9 |
+| cfg_clk against core_clk | 100 ps | within core_clk's window, 36.6 ps (SS) | R11, e7d4bd9 |
+| ch_clk insertion and skew per partition | 350 ps, 80 ps | 181.8 to 202.9 ps, 20.4 ps (SS) | R11, e7d4bd9 |
+| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R11, e7d4bd9 (hierarchy check at e55a187) |
+| Scan shift through every chain | all 18 chains | 18 chains, 29,872 flops, on the final netlists | R11, e7d4bd9 |
+| SLVT share of cells | at most 32% | 7.5% of the block (5.7% partition, 13.9% top) | R11, e7d4bd9 |
+| Outline | frozen | partition 113.94 x 84.78 um (9,659.8 um2), die 992.088 x 258.12 um (256,078 um2) | R11, e7d4bd9 |
+| Partition utilization | 54% | 54.5% routed | R11, e7d4bd9 |
+| Plain channels between partitions | at most 12 um | 10.0 um | R11, e7d4bd9 |
+| Static IR drop, partition | 0.5% share | 0.43% VDD | R11, e7d4bd9 |
+| Static IR drop, top | 2.5% share | 1.49% VDD, 1.73% VSS | R11, e7d4bd9 |
+| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R11, e7d4bd9 |
+| Cells, top | about 14,000 (estimate) | 15,065 synthesized, 35,978 placed, 9,843 of them delay cells, most on the response inputs | R11, e7d4bd9 |
+| Cells, whole block | about 206,000 (estimate) | 166,314 placed | R11, e7d4bd9 |
+| Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R11f, 7c85c80 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top) | R11f, 7c85c80 |
+| Hand-off views read back | top timed from the delivered views | func setup and hold within 4.0 ps of sign-off; shift setup 43.5 ps (SS) and 19.5 ps (FF) lower on `core_rst_n` into the partitions, over the 10 ps tolerance | R11, views at 1961fb8 |
 
 Figures that involve the SRAM macros rest on their typical-only views and on
-the per-macro power estimates, so they are estimates. The partition's routed
-timing is the sign-off's own; the top is timed by sign-off with the
-partition's Liberty views, and flat across both netlists by `check-flat`. The
-run table and the record of each run are in `runs/`.
+the per-macro power estimates, so they are estimates. The partition's timing
+is the sign-off's own; the top is timed by sign-off with the partition's
+Liberty views, and flat across both netlists by `check-flat`. The run table
+and the record of each run are in `runs/`, and the release notes in
+`doc/release_notes.rst`.
 
 ## Using it
 
@@ -68,6 +84,8 @@ from Debian.
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
 | `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure |
+| `make check-mutants`, `make bench-probes` | the own tests of three mutants that the ports cannot show, and the landing-to-use timing of every beat |
+| `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, with a manifest and their read-back |
 
 ## Layout of the repository
 
@@ -77,27 +95,32 @@ from Debian.
 - `flow/` the layout scripts by level, `tools/` everything tool-specific
 - `signoff/` the sign-off configurations and the open items, `designs/` the design descriptions
 - `scripts/` the floorplan rule check and the own timing checks
-- `doc/` the specification, the interface specification and the review table
-- `runs/` the run table, run records, report excerpts and the layout picture
+- `doc/` the specification, the interface specification, the review table, the integration notes and the release notes
+- `runs/` the run table, run records, report excerpts and the layout pictures
 
 ## Open items
 
-- Flat timing across both netlists misses func SS setup by 6.9 ps on five
-  activation write paths into u_chan7, which the top meets with the
-  partition's views (R10, listed in `signoff/pending`).
-- Two surviving mutants at the top have no test yet: JOB_CYCLES saturation
-  after 2^32 cycles, and one even slot's flag left set after its head passes
-  it in u_chan1 (a stale flag passes the slot early on a later lap). A reset
-  synchronizer's first stage that is never reset also survives among the
-  control mutants; it moves one cycle of release timing, which the ports
-  cannot show.
-- The bench does not time landing to use end to end, because the use is not
-  visible at the ports. Each clock's half is asserted in every run.
-- The bench does not test an EVENTS write during a core reset, nor a write
-  that acts before the core sees its reset.
-- `make signoff` has not been run in one piece from a clean checkout. Its
-  steps were run by make on this checkout after the RTL change, which rebuilt
-  both levels from synthesis (R10), then both whole runs and the own checks.
-- The block is about 116,000 synthesized cells and 166,000 placed against
+- The top's sign-off in R11 failed `electrical/port_buffers` on
+  `axil_araddr[2]` and `cfg_rst_n`, whose port buffers the placement repair
+  had removed. The ECO stage now restores them (R11e); the next clean
+  `make signoff` must confirm it. Listed in `signoff/pending`.
+- `pcN_req_ready` keeps +2.3 ps of setup in flat timing. The top's channel
+  budgets count from the `ch_clkN` pin edge, so its hold repair puts 178 ps
+  of delay cells on that input; counting from the partition's channel clock
+  arrival would remove them and needs a new top layout.
+- `signoff run --release` has not been run on either level.
+- The hand-off read-back times the top from the delivered views within
+  4.0 ps of sign-off in func mode and in shift hold, but reads shift setup
+  43.5 ps (SS) and 19.5 ps (FF) lower than sign-off, on `core_rst_n` into the
+  partitions. The delivered shift-mode model checks that pin with its own
+  setup arc (99.2 ps at SS), where sign-off used the views written from the
+  func constraints with `scan_en` free. Both readings are positive.
+- Two top mutants in sign-off's draw survive, JOB_CYCLES saturation (2^32
+  cycles) and a reset synchronizer's first stage without reset. Sign-off's
+  mutated netlist has no internal names, so only `make check-mutants`, with a
+  preset counter and an internal probe, catches them.
+- The bench takes about 12 minutes to compile with optimization, most of it
+  in one C++ function made from the bench's main process; CI took 24 minutes.
+- The block is about 119,000 synthesized cells and 166,000 placed against
   the plan's 206,000: 32 lanes is the top of the accepted range, and the
   design is not padded.
