@@ -103,7 +103,9 @@ meets anything but a buffer gets a BUFx2 of its own, and an output that is
 not driven by a buffer of its own stops the stage. On the R11 database it
 found the two inputs, added their buffers and rerouted 24 nets, with the
 timing figures unchanged, and sign-off's electrical check then passed 13 of
-13 items (R11e, excerpt in ``runs/excerpts/r11e_wfe_electrical.txt``). The
+13 items (R11e, excerpt in ``runs/excerpts/r11e_wfe_signoff_only.txt``). A
+second partial run on the patched layout passed slack (+24.9 ps setup,
++5.7 ps hold, as in R11), LVS, DRC, routing, placement and crossings. The
 patched layout has had no whole run, so the block is not signed off, and
 the item stands in ``signoff/pending``.
 
@@ -217,4 +219,5 @@ Not run
 -------
 
 - ``signoff run --release``, which needs a clean whole run first.
-- A whole sign-off run on the R11e layout.
+- A whole sign-off run on the R11e layout; its partial runs covered
+  electrical, slack, LVS, DRC, routing, placement and crossings.

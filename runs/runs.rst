@@ -213,14 +213,14 @@ estimates. A record follows for each run that decided something.
      - 29 checks pass, electrical fails on 2 port buffers; IR 1.49% VDD, 1.73% VSS; 367 mW; all own checks pass (e7d4bd9)
    * - R11e
      - wfe
-     - ECO on the R11 routed top, electrical only: PASS
+     - ECO on the R11 routed top, partial sign-off: PASS
      - core +21.0
      - 0
      - +10.1
      - 0
      - 0
      - n/a
-     - two port buffers restored, 24 nets rerouted (b753cdb)
+     - two port buffers restored, 24 nets rerouted; electrical, slack, LVS, DRC, routing, placement and crossings pass (b753cdb)
    * - R11f
      - both
      - function checks on the R11 layouts: PASS
