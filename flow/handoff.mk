@@ -18,6 +18,10 @@ HANDOFF_CORNER_SS := slow
 HANDOFF_CORNER_TT := typical
 HANDOFF_CORNER_FF := fast
 
+# The sign-off runs whose layouts are handed off. Their own extraction of
+# each level is the SPEF that was signed off.
+HANDOFF_SIGNOFF_DIR ?= $(PROJECT_ROOT)/build/signoff
+
 # The manifest names the run, which make cannot know.
 ifneq ($(filter handoff handoff-views,$(MAKECMDGOALS)),)
 ifeq ($(HANDOFF_RUN),)
@@ -33,7 +37,8 @@ endif
 # stops the hand-off, which never builds it. The list of their sizes and
 # times changes only when a database does, and then every view is redone.
 HANDOFF_INPUTS := $(foreach level,$(CHAN_BUILD) $(WFE_BUILD),$(addprefix $(level)/final.,odb def spef gds)) \
-	$(CHAN_BUILD)/abstract/wfe_chan.lef
+	$(CHAN_BUILD)/abstract/wfe_chan.lef \
+	$(foreach level,wfe_chan wfe,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF_DIR)/$(level)/parasitics/$(corner).spef))
 
 $(HANDOFF_LOGS)/inputs.txt: FORCE
 	mkdir -p $(HANDOFF_LOGS)
@@ -65,8 +70,12 @@ $(HANDOFF_TOP)/wfe.lef: $(HANDOFF_LOGS)/wfe_abstract.lef $(HANDOFF_SCRIPTS)/clip
 	python3 $(HANDOFF_SCRIPTS)/clip_lef.py --lef $< --def $(WFE_BUILD)/final.def --out $@ || { rm -f $@; exit 1; }
 
 # COPIES
-# The kit has one set of extraction rules, which the final stage applies
-# once, so every corner's SPEF of a level is that one extraction.
+# Each level's SPEF is the extraction that its sign-off run timed it with.
+# The flow's own extraction of the top read up to 34% more capacitance on a
+# net, which took 43.5 ps from the reset into the partitions at SS (R11).
+# The kit has one set of extraction rules, so each corner's file is one
+# extraction under its corner's name. The partition's timing models stay
+# with the flow's extraction, as the top was built and signed off with them.
 $(HANDOFF_CHAN)/wfe_chan.lef: $(HANDOFF_LOGS)/inputs.txt
 	mkdir -p $(dir $@)
 	cp $(CHAN_BUILD)/abstract/wfe_chan.lef $@
@@ -81,11 +90,11 @@ $(HANDOFF_TOP)/wfe.gds: $(HANDOFF_LOGS)/inputs.txt
 
 $(HANDOFF_CHAN)/wfe_chan_%.spef: $(HANDOFF_LOGS)/inputs.txt
 	mkdir -p $(dir $@)
-	cp $(CHAN_BUILD)/final.spef $@
+	cp $(HANDOFF_SIGNOFF_DIR)/wfe_chan/parasitics/$*.spef $@
 
 $(HANDOFF_TOP)/wfe_%.spef: $(HANDOFF_LOGS)/inputs.txt
 	mkdir -p $(dir $@)
-	cp $(WFE_BUILD)/final.spef $@
+	cp $(HANDOFF_SIGNOFF_DIR)/wfe/parasitics/$*.spef $@
 
 $(HANDOFF_CHAN)/%.sdc: $(PROJECT_ROOT)/constraints/wfe_chan/%.sdc
 	mkdir -p $(dir $@)
@@ -124,7 +133,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_CHAN)/,$(call HANDOFF_LEVEL_VIEWS,wfe_cha
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)/manifest.py FORCE
 	python3 $(HANDOFF_SCRIPTS)/manifest.py --dir $(HANDOFF_DIR) --levels wfe_chan wfe \
 		--run $(HANDOFF_RUN) --commit $(HANDOFF_COMMIT) --root $(PROJECT_ROOT) --out $@ \
-		--note "Each level's SS, TT and FF SPEF are one extraction under three names, because the kit has a single set of extraction rules." \
+		--note "Each level's SPEF is the extraction of its sign-off run. SS, TT and FF are one extraction under three names, because the kit has a single set of extraction rules." \
+		--note "The partition's Liberty comes from the flow's own extraction, the one the top was built and signed off with." \
 		--note "The partition's Liberty is written for each mode and corner in a session of its own, without port drivers or global derates." \
 		--note "The physical netlists keep fill and tap cells with supply pins. The others leave them out."
 

@@ -24,7 +24,8 @@ link_design $top_module
 
 # PARASITICS
 # A SPEF that stops early or names other nets leaves drivers without wires.
-# Only a driver whose net has nothing else on it may go without.
+# Only a driver whose net has nothing else on it may go without. A port's
+# net carries the port's name.
 read_spef $handoff_dir/$top_module/${top_module}_$tag.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -37,7 +38,7 @@ set dangling 0
 foreach line [split $annotation "\n"] {
     if {![regexp {^\s+(\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
-    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet -of_objects [get_ports $name]]}]
+    set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
     if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
         lappend missing $name
     } else {
