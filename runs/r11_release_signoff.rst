@@ -215,6 +215,15 @@ setup arc of its own (99.2 ps at SS), where sign-off used the views written
 from the func constraints with ``scan_en`` free. The GDS and LEF files of
 both levels loaded without error.
 
+That explanation was wrong. The ``core_rst_n`` arcs of the func and shift
+models are the same, and the difference came from the parasitics: the
+hand-off read the layout flow's own extraction of the top, which puts up to
+34% more capacitance on the same nets than sign-off's extraction (11.7 fF
+against 8.7 fF on the net behind ``load_slew24302``). With the SPEF that
+sign-off timed each level with, the hand-off reads every figure within
+0.3 ps of sign-off on the R11 databases (commit ae459d4 for the hand-off
+scripts); see the R12 record.
+
 Not run
 -------
 

@@ -11,14 +11,14 @@ both modes, routed on M1 to M7, filled and streamed with the partition's GDS.
 The flow's own timer read these figures at the final stage, with extracted
 wires:
 
-===================  ===========  =========
-Clock                WNS (ps)     TNS (ps)
-===================  ===========  =========
-core_clk             +6.8         0
-cfg_clk              +178.2       0
-ch_clk0 to ch_clk7   +20.6 to +102.5  0
-hold (all)           +10.0        0
-===================  ===========  =========
+===================  ================  =========
+Clock                WNS (ps)          TNS (ps)
+===================  ================  =========
+core_clk             +6.8              0
+cfg_clk              +178.2            0
+ch_clk0 to ch_clk7   +20.6 to +102.5   0
+hold (all)           +10.0             0
+===================  ================  =========
 
 The first whole sign-off run of the top (lines kept in
 ``runs/excerpts/r8_wfe_signoff.txt``) passed bench, coverage, mutants,

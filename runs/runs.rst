@@ -231,3 +231,23 @@ estimates. A record follows for each run that decided something.
      - n/a
      - n/a
      - new tests; top mutants 29 of 30 and 19 of 20, partition 30 and 20; check-mutants 4 of 4 caught; landing to use 7.50 ns (7c85c80)
+   * - R12
+     - wfe_chan
+     - clean make signoff: PASS
+     - func SS +48.3
+     - 0
+     - +9.4 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - the release run; layout bit for bit R11's, 16,292 placed cells, IR 0.43%, 43.5 mW (ae459d4)
+   * - R12
+     - wfe
+     - clean make signoff: PASS
+     - func SS +24.9
+     - 0
+     - +5.7 (shift FF)
+     - 0
+     - 0
+     - n/a
+     - the release run; ECO restored 2 port buffers, electrical 13 of 13; IR 1.49% VDD, 1.73% VSS; 367 mW; every own check passes (ae459d4)

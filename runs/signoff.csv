@@ -1,6 +1,6 @@
 name,figure,value
 wfe,bench_weight_gbps,201.1
-wfe,cell_area_um2,4358.27
+wfe,cell_area_um2,4358.41
 wfe,core_area_um2,253382
 wfe,die_area_um2,256078
 wfe,excepted_endpoints,80
@@ -12,7 +12,7 @@ wfe,power_mw,367.02
 wfe,setup_slack_ns,0.024944
 wfe,synth_cells,15055
 wfe,timed_endpoints,33877
-wfe,wire_length_um,689459
+wfe,wire_length_um,689461
 wfe_chan,bench_weight_gbps,201.1
 wfe_chan,cell_area_um2,2305.03
 wfe_chan,core_area_um2,9235.26
