@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-.. |run| replace:: R11
-.. |commit| replace:: e7d4bd9
+.. |run| replace:: R12
+.. |commit| replace:: ae459d4
 
 The block ``wfe`` is handed to the chip top as one hard macro: an L-shaped
 ASAP7 layout that contains eight copies of the partition ``wfe_chan``, two
@@ -30,8 +30,11 @@ Constraints                   ``func`` and ``shift``                  ``func`` a
 Timing model                                                          Liberty, each mode at SS, TT and FF
 ============================  ======================================  =====================================
 
-- The kit has one set of extraction rules, so the three SPEF files of a level
-  are one extraction under three names.
+- The SPEF of each level is the extraction that sign-off timed the level
+  with. The kit has one set of extraction rules, so the three files of a
+  level are one extraction under three names. The layout flow's own
+  extraction, which the flat timing and Gray checks read, puts up to a third
+  more capacitance on some nets, and is not handed off.
 - Each Liberty model of the partition is written in a session of its own,
   from the mode's constraints less the port drivers and the global derates,
   so that it holds one corner's delays only. The chip applies its own
@@ -49,11 +52,9 @@ The same target times the top again from the delivered files alone, with
 the partition by its delivered model, and compares the worst slack of each
 mode with the sign-off figures of the same layout. It also loads every GDS
 and LEF, and checks that no shape of the top reaches into the notch. Any
-error, or a slack difference over 10 ps, fails it. On the R11 layouts func
-mode and every hold read within 4.4 ps of sign-off, and shift setup 43.5 ps
-(SS) and 19.5 ps (FF) lower, on ``core_rst_n`` into the partitions: the
-shift-mode model checks that pin with its own setup arc, where sign-off used
-the views written from the func constraints. That difference is open.
+error, or a slack difference over 10 ps, fails it. On the |run| layouts
+the worst setup and hold slack of both modes at SS and FF read within 0.3 ps
+of sign-off (commit |commit|).
 
 Outline
 -------
@@ -168,7 +169,7 @@ its pin. The chip's tree must therefore take the block's insertion delay from
 the ``core_clk`` pin to those registers as the sink latency of the pin, so
 that the partner's clock edge reaches the partner's registers at the same
 time (interface specification, section Clock arrival at the ports). The mean
-arrivals at sign-off were:
+arrivals, as sign-off's clocks check measured them, were:
 
 =========  ============  ============  ============
 Corner     ``core_clk``  ``cfg_clk``   ``scan_clk``
@@ -187,9 +188,10 @@ FF         241 ps        238 ps        462 ps
   pins. Any offset there comes out of the slack of those paths, beyond the
   setup uncertainty of 30 ps on ``core_clk`` and 60 ps on ``cfg_clk`` and the
   hold uncertainty of 10 ps. Hold binds: at FF the paths from ``core_clk`` to
-  ``cfg_clk`` keep 10.6 ps and those the other way 16.5 ps (|run|, commit
-  |commit|), so ``cfg_clk`` must reach its pin no more than 10 ps after
-  ``core_clk`` and no more than 16 ps before it.
+  ``cfg_clk`` keep 13.6 ps and those the other way 10.6 ps (|run|, commit
+  |commit|, timed from the delivered views), so ``cfg_clk`` must reach its
+  pin no more than 13 ps after ``core_clk`` and no more than 10 ps before
+  it.
 - Each ``ch_clkN`` comes from the PHY of its channel's controller and is
   asynchronous to ``core_clk`` and to the other channels. The top has no
   register on it, so the channel budgets count from the ``ch_clkN`` pin edge
@@ -321,14 +323,16 @@ Whole top                                 9,843     755.7     7.031
 as the mean over input states.)
 
 The response paths keep ample setup slack with these cells. In ``func``
-mode the worst response input path has 412 ps of setup slack at SS, of which
-its four HB cells take 203 ps, and the response inputs keep 44 ps of hold
-slack at FF (|run|, commit |commit|).
+mode the worst response input path has 413.0 ps of setup slack at SS, of
+which its four HB cells take 201.3 ps, and the response inputs keep 43.6 ps
+of hold slack at FF (|run|, commit |commit|, timed from the delivered
+views).
 
-``pcN_req_ready`` is the exception. It acts in the cycle it is sampled, and
-its two HB4 cells at the top (178 ps) and three more inside the partition
-leave +2.3 ps of setup slack at SS in flat timing, against +195.7 ps in the
-top's own timing through the views (|run|, commit |commit|). Counting the
+``pcN_req_ready`` is the exception. It acts in the cycle it is sampled.
+Timed from the delivered views, its worst input keeps 125.2 ps of setup
+slack at SS with three HB cells (206.8 ps) at the top; timed flat, with the
+partition's own input path to the register that uses it, the tightest
+(``pc3_req_ready``) keeps +2.3 ps (|run|, commit |commit|). Counting the
 top's channel budgets from the partition's channel clock arrival would
 remove the top's cells. That change needs a new layout of the top and is
 open.

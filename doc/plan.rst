@@ -200,6 +200,14 @@ for its odd neighbour, so each parity now has a head and a Gray count of its
 own. Every data and valid port of the partition is registered inside it. The ready input
 ``req_ready`` is the only exception (see Timing budgets).
 
+On the routed hierarchy of the signed-off run (R12, commit ae459d4),
+``check-gray`` times all 32 pointers from the source register to the first
+synchronizer stage. The worst delay is 434.6 ps at SS (an even head) and
+220.6 ps at FF (a read pointer), against 800 ps, and the worst bit-to-bit
+skew 30.1 ps at SS (a write pointer) and 14.0 ps at FF (an even head),
+against 100 ps. The eight copies read the same, since the partition is one
+hardened layout.
+
 Besides the pointers, three single-bit levels cross inside a partition. The
 flush request goes from ``core_clk`` to ``ch_clk``, the channel's report comes
 back, and the channel reset, after its synchronizer and stretch, is
@@ -894,9 +902,9 @@ estimate at 54.3%, and with a 1.08 um margin on each side the partition is
 buffers (R5). The outline is flatter than the first estimate of 126 x 92 um,
 because the activation SRAM stands beside the register files, not above them.
 
-As routed and signed off (R10), the partition holds 16,292 cells and 2,680
-um2 of macros, and sign-off measures 54.5% utilization, so the estimate held
-to within a point. The outline is frozen at 113.94 x 84.78 um (9,660 um2),
+As routed and signed off (R10, unchanged in R12), the partition holds 16,292
+cells and 2,680 um2 of macros, and sign-off measures 54.5% utilization, so
+the estimate held to within a point. The outline is frozen at 113.94 x 84.78 um (9,660 um2),
 and with it the die below, 992.088 x 258.12 um (256,078 um2 for the L's
 bounding box). Both figures are sign-off goals on ``die_area_um2``, and the
 layout flows take no other outline. The RTL is frozen with them; each later

@@ -9,64 +9,61 @@ clock, with 42 SRAM macros.
 
 ![Routed top level](runs/wfe_layout.png)
 
-The picture is the routed top of run R11: the eight partitions
-along the south edge of the L, the top strip above them with its buses and
-the far partitions' retiming stages, the merge banks and stream logic in the
-short leg at the west, and the notch for the network router cut out of the
+The picture is the routed top of run R12: the eight partitions along the
+south edge of the L, the top strip above them with its buses and the far
+partitions' retiming stages, the merge banks and stream logic in the short
+leg at the west, and the notch for the network router cut out of the
 north-east. `runs/wfe_chan_layout.png` shows one routed partition.
 
-The RTL and the outline are frozen. Run R11 is one `make signoff` from a
-clean checkout of commit e7d4bd9 with an empty build folder: both levels from
-their sources to GDS, both whole sign-off runs and every own check. The
-partition gives `SIGNOFF PASS wfe_chan`, and every own check passes, flat
-timing of both netlists included. The top's run passes 29 checks and fails
-one, `electrical/port_buffers`, because two ports lost the buffers that
-placement had given them. **The block is therefore not signed off**, and
-release 1.0 is not made. The ECO stage now restores any port buffer that a
-repair removed: on the R11 database it added the two buffers, and sign-off's
-electrical check then passed (R11e). The item stands in `signoff/pending`
-until the next clean run.
+**The block is signed off, and this is release 1.0.** Run R12 is one
+`make signoff` from a clean checkout of commit ae459d4 with an empty build
+folder: both levels from their sources to GDS, the top's ECO stage included,
+both whole sign-off runs in the `func` and `shift` modes at SS, TT and FF, and
+every own check. It ends with `SIGNOFF PASS wfe_chan` and `SIGNOFF PASS wfe`,
+every own check passes, and `signoff/pending` is empty. The RTL and the
+outline are frozen. Release 1.0 is commit ae459d4; the commits after it
+add run records and documents only.
 
 ## Targets and results
 
-Each figure names its run and the commit that the run was made from. R11 is
-the clean `make signoff` at e7d4bd9. R11f is sign-off's function checks
-(bench, coverage, mutants, gate simulation, faults) and the own test checks
-at 7c85c80, which adds tests only, on the same layouts.
+Each figure names its run and the commit that the run was made from. R12 is
+the clean `make signoff` at ae459d4; the project's own mutant and probe
+benches ran on the same commit beside it.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Weight throughput, workload run with one pseudo-channel at 120 ns | at least 194.56 GB/s | 201.1 GB/s on the RTL and on both gate netlists | R11, e7d4bd9 |
-| No row released before its eight partial sums | planted fault caught | the bench's landing check fails at 747.9 ns with a row released on its seventh sum | R11, e7d4bd9 |
-| Landing to use in the dot product | 3 channel + 6 core cycles (9.75 ns) | 7.50 ns worst over every beat of the workload and handshake runs | R11f, 7c85c80 |
-| Setup, partition | no negative slack | +48.3 ps (func SS) | R11, e7d4bd9 |
-| Hold, partition | no negative slack | +9.4 ps (FF) | R11, e7d4bd9 |
-| Setup and hold, top with the partition's views | no negative slack | +24.9 ps setup (func SS, `res_ready`), +5.7 ps hold (shift FF, `act_data`), 42 of 42 slack items | R11, e7d4bd9 |
-| Flat timing across both levels | no negative slack | setup +2.3 ps (func SS), hold +9.3 ps (shift FF) | R11, e7d4bd9 |
-| core_clk insertion and skew across both levels | 600 ps, 100 ps | 418.1 to 454.7 ps, 36.6 ps (SS) | R11, e7d4bd9 |
-| cfg_clk against core_clk | 100 ps | within core_clk's window, 36.6 ps (SS) | R11, e7d4bd9 |
-| ch_clk insertion and skew per partition | 350 ps, 80 ps | 181.8 to 202.9 ps, 20.4 ps (SS) | R11, e7d4bd9 |
-| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R11, e7d4bd9 (hierarchy check at e55a187) |
-| Scan shift through every chain | all 18 chains | 18 chains, 29,872 flops, on the final netlists | R11, e7d4bd9 |
-| SLVT share of cells | at most 32% | 7.5% of the block (5.7% partition, 13.9% top) | R11, e7d4bd9 |
-| Outline | frozen | partition 113.94 x 84.78 um (9,659.8 um2), die 992.088 x 258.12 um (256,078 um2) | R11, e7d4bd9 |
-| Partition utilization | 54% | 54.5% routed | R11, e7d4bd9 |
-| Plain channels between partitions | at most 12 um | 10.0 um | R11, e7d4bd9 |
-| Static IR drop, partition | 0.5% share | 0.43% VDD | R11, e7d4bd9 |
-| Static IR drop, top | 2.5% share | 1.49% VDD, 1.73% VSS | R11, e7d4bd9 |
-| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R11, e7d4bd9 |
-| Cells, top | about 14,000 (estimate) | 15,065 synthesized, 35,978 placed, 9,843 of them delay cells, most on the response inputs | R11, e7d4bd9 |
-| Cells, whole block | about 206,000 (estimate) | 166,314 placed | R11, e7d4bd9 |
-| Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R11f, 7c85c80 |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top) | R11f, 7c85c80 |
-| Hand-off views read back | top timed from the delivered views | func setup and hold within 4.0 ps of sign-off; shift setup 43.5 ps (SS) and 19.5 ps (FF) lower on `core_rst_n` into the partitions, over the 10 ps tolerance | R11, views at 1961fb8 |
+| Weight throughput, workload run with one pseudo-channel at 120 ns | at least 194.56 GB/s | 201.1 GB/s on the RTL and on both gate netlists | R12, ae459d4 |
+| No row released before its eight partial sums | planted fault caught | the bench's landing check fails at 747.9 ns with a row released on its seventh sum | R12, ae459d4 |
+| Landing to use in the dot product | 3 channel + 6 core cycles (9.75 ns) | 7.50 ns worst over every beat of the seven bench runs, the skewed-latency workload included | R12, ae459d4 |
+| Setup, partition | no negative slack | +48.3 ps (func SS) | R12, ae459d4 |
+| Hold, partition | no negative slack | +9.4 ps (FF) | R12, ae459d4 |
+| Setup and hold, top with the partition's views | no negative slack | +24.9 ps setup (func SS, `res_ready`), +5.7 ps hold (shift FF, `act_data`), 42 of 42 slack items | R12, ae459d4 |
+| Flat timing across both levels | no negative slack | setup +2.3 ps (func SS), hold +9.3 ps (shift FF) | R12, ae459d4 |
+| core_clk insertion and skew across both levels | 600 ps, 100 ps | 418.1 to 454.7 ps, 36.6 ps (SS) | R12, ae459d4 |
+| cfg_clk against core_clk | 100 ps | within core_clk's window, 36.6 ps (SS) | R12, ae459d4 |
+| ch_clk insertion and skew per partition | 350 ps, 80 ps | 181.8 to 202.9 ps, 20.4 ps (SS) | R12, ae459d4 |
+| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R12, ae459d4 |
+| Scan shift through every chain | all 18 chains | 18 chains, 29,872 flops, on the final netlists | R12, ae459d4 |
+| SLVT share of cells | at most 32% | 7.5% of the block (5.7% partition, 13.9% top) | R12, ae459d4 |
+| Outline | frozen | partition 113.94 x 84.78 um (9,659.8 um2), die 992.088 x 258.12 um (256,078 um2) | R12, ae459d4 |
+| Partition utilization | 54% | 54.5% routed | R12, ae459d4 |
+| Plain channels between partitions | at most 12 um | 10.0 um | R12, ae459d4 |
+| Static IR drop, partition | 0.5% share | 0.43% VDD | R12, ae459d4 |
+| Static IR drop, top | 2.5% share | 1.49% VDD, 1.73% VSS | R12, ae459d4 |
+| Power, TT, workload | estimate | 43.5 mW partition, 367 mW top (the macros at their estimated power) | R12, ae459d4 |
+| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R12, ae459d4 |
+| Cells, top | about 14,000 (estimate) | 15,055 synthesized, 35,980 placed, 9,843 of them delay cells, most on the response inputs | R12, ae459d4 |
+| Cells, whole block | about 206,000 (estimate) | 166,316 placed | R12, ae459d4 |
+| Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R12, ae459d4 |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top); the two top survivors caught by `make check-mutants` | R12, ae459d4 |
+| Hand-off views read back | top timed from the delivered views within 10 ps | within 0.3 ps of sign-off, both modes at SS and FF; every GDS and LEF loads | R12, ae459d4 |
 
 Figures that involve the SRAM macros rest on their typical-only views and on
 the per-macro power estimates, so they are estimates. The partition's timing
 is the sign-off's own; the top is timed by sign-off with the partition's
 Liberty views, and flat across both netlists by `check-flat`. The run table
-and the record of each run are in `runs/`, and the release notes in
-`doc/release_notes.rst`.
+and the record of each run are in `runs/`, the release notes in
+`doc/release_notes.rst` and the integration notes in `doc/integration.rst`.
 
 ## Using it
 
@@ -79,12 +76,12 @@ from Debian.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition through placement, the equivalence proof, the early sign-off of both levels and the floorplan rules |
-| `make signoff` | every level from its sources to GDS, both whole sign-off runs and the own checks (outside CI) |
+| `make signoff` | every level from its sources to GDS, both whole sign-off runs and the own checks (outside CI, about 2 to 4 hours with 8 workers) |
 | `make bench` | every testbench run in the simulator |
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
 | `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure |
-| `make check-mutants`, `make bench-probes` | the own tests of three mutants that the ports cannot show, and the landing-to-use timing of every beat |
+| `make check-mutants`, `make bench-probes` | the own tests of the mutants that the ports cannot show, and the landing-to-use timing of every beat |
 | `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, with a manifest and their read-back |
 
 ## Layout of the repository
@@ -100,27 +97,34 @@ from Debian.
 
 ## Open items
 
-- The top's sign-off in R11 failed `electrical/port_buffers` on
-  `axil_araddr[2]` and `cfg_rst_n`, whose port buffers the placement repair
-  had removed. The ECO stage now restores them (R11e); the next clean
-  `make signoff` must confirm it. Listed in `signoff/pending`.
-- `pcN_req_ready` keeps +2.3 ps of setup in flat timing. The top's channel
-  budgets count from the `ch_clkN` pin edge, so its hold repair puts 178 ps
-  of delay cells on that input; counting from the partition's channel clock
-  arrival would remove them and needs a new top layout.
-- `signoff run --release` has not been run on either level.
-- The hand-off read-back times the top from the delivered views within
-  4.0 ps of sign-off in func mode and in shift hold, but reads shift setup
-  43.5 ps (SS) and 19.5 ps (FF) lower than sign-off, on `core_rst_n` into the
-  partitions. The delivered shift-mode model checks that pin with its own
-  setup arc (99.2 ps at SS), where sign-off used the views written from the
-  func constraints with `scan_en` free. Both readings are positive.
-- Two top mutants in sign-off's draw survive, JOB_CYCLES saturation (2^32
-  cycles) and a reset synchronizer's first stage without reset. Sign-off's
-  mutated netlist has no internal names, so only `make check-mutants`, with a
-  preset counter and an internal probe, catches them.
+- `pcN_req_ready` keeps only +2.3 ps of setup in flat timing (func SS, R12).
+  The top's channel budgets count from the `ch_clkN` pin edge, since the top
+  has no register on that clock, so its hold repair puts 178 ps of delay
+  cells on that input. Counting them from the partition's channel clock
+  arrival would remove the cells; that needs a new top layout and is not in
+  this release.
+- Sign-off's release bars (`signoff run --release`) have no recorded
+  verdict yet: the first attempt on the R12 databases was cut off by a
+  machine restart (R12 run record).
+- Two top mutants in sign-off's draw survive it, JOB_CYCLES saturation
+  (2^32 cycles) and a reset synchronizer's first stage without reset.
+  Sign-off's mutated netlist has no internal names, so only
+  `make check-mutants`, with a preset counter and an internal probe, catches
+  them. It caught both in R12.
+- Sign-off's RTL-to-netlist comparison of the partition proves all but 263
+  of its 10,383 compare points, and checks those (dot-product products) over
+  20,000 random cycles. The project's own proof, in CI, compares the RTL with
+  the placed partition netlist in full; the changes after placement (clock
+  tree, hold buffers, ECO) rest on sign-off's comparison.
 - The bench takes about 12 minutes to compile with optimization, most of it
-  in one C++ function made from the bench's main process; CI took 24 minutes.
-- The block is about 119,000 synthesized cells and 166,000 placed against
-  the plan's 206,000: 32 lanes is the top of the accepted range, and the
-  design is not padded.
+  in one C++ function made from the bench's main process; the CI command on
+  a clean clone of ae459d4 took 21 minutes.
+- The block is about 119,000 synthesized and 166,316 placed cells against the
+  plan's 206,000: 32 lanes is the top of the accepted range, and the design
+  is not padded. The locked sign-off settings plan 48,000 cells for the
+  partition and 28,000 for the top, twice the 24,000 and 14,000 of the
+  requirements. Both levels' synthesized counts lie below either plan, so
+  nothing fails under that difference, and sign-off refuses a pending row
+  with nothing failing under it; it is listed here instead.
+- Paths through the SRAM macros, the IR drop and the power rest on the
+  macros' typical-only views and per-macro power estimates.
