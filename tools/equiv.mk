@@ -69,3 +69,34 @@ ci-chan-equiv: LAYOUT_THREADS = 4
 ci-chan-equiv: SYNTH_THREADS = 4
 ci-chan-equiv: EQUIV_THREADS = 4
 ci-chan-equiv: ci-chan-place chan-equiv
+
+# ROUTED PARTITION
+# The same proof on the routed partition's netlist, which adds the clock
+# tree, the hold buffers and every repair after placement. It needs the final
+# database, so it runs outside CI.
+CHAN_EQUIV_FINAL := $(CHAN_BUILD)/equiv-final
+CHAN_EQUIV_CASE := $(CHAN_BUILD)/equiv-final-case
+
+.PHONY: chan-equiv-final chan-equiv-final-case
+
+chan-equiv-final: $(CHAN_BUILD)/final.odb
+	$(MAKE) --no-print-directory -f $(PROJECT_ROOT)/Makefile chan-equiv \
+	  CHAN_EQUIV_DB=$(CHAN_BUILD)/final.odb CHAN_EQUIV=$(CHAN_EQUIV_FINAL)
+
+# BAD CASE
+# The same job on a copy of the routed netlist in which the first NAND2 is a
+# NOR2 must not pass: any exit but 0 counts as caught.
+chan-equiv-final-case: chan-equiv-final
+	rm -rf $(CHAN_EQUIV_CASE)
+	mkdir -p $(CHAN_EQUIV_CASE)/in
+	cp -r $(CHAN_EQUIV_FINAL)/in/stages $(CHAN_EQUIV_FINAL)/in/wfe_chan.ref.v \
+	  $(CHAN_EQUIV_FINAL)/in/wfe_chan.ref.v.boxes $(CHAN_EQUIV_CASE)/in/
+	cp $(CHAN_EQUIV_FINAL)/wfe_chan.yaml $(CHAN_EQUIV_CASE)/
+	sed '0,/^\( *\)NAND2xp33_ASAP7_75t_L /s//\1NOR2xp33_ASAP7_75t_L /' \
+	  $(CHAN_EQUIV_FINAL)/in/wfe_chan.v > $(CHAN_EQUIV_CASE)/in/wfe_chan.v
+	@if cmp -s $(CHAN_EQUIV_FINAL)/in/wfe_chan.v $(CHAN_EQUIV_CASE)/in/wfe_chan.v; then \
+	  echo "chan-equiv-final-case: no NAND2 found to alter"; exit 1; fi
+	@cd $$(realpath $(CHAN_EQUIV_CASE)) && { $(EQUIV_EXE) --config wfe_chan.yaml > eqcheck.log 2>&1; status=$$?; }; \
+	grep -h 'Verdict' $(CHAN_EQUIV_CASE)/eqcheck.log; \
+	if [ $$status -eq 0 ]; then echo "chan-equiv-final-case: the altered netlist passed"; exit 1; fi; \
+	echo "chan-equiv-final-case: the altered netlist fails the proof (exit $$status), as it must"
