@@ -83,7 +83,9 @@ SIGNOFF_CHECKS := \
 	"check-vt" \
 	"check-flat" \
 	"ci-floorplan" \
-	"top-check-floorplan"
+	"top-check-floorplan" \
+	"chan-equiv-final" \
+	"chan-equiv-final-case"
 
 .PHONY: signoff layouts
 

@@ -81,6 +81,7 @@ from Debian.
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
 | `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure |
+| `make chan-equiv-final` | the equivalence proof of the routed partition netlist against its RTL, and its bad case |
 | `make check-mutants`, `make bench-probes` | the own tests of the mutants that the ports cannot show, and the landing-to-use timing of every beat |
 | `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, with a manifest and their read-back |
 
@@ -113,9 +114,12 @@ from Debian.
   them. It caught both in R12.
 - Sign-off's RTL-to-netlist comparison of the partition proves all but 263
   of its 10,383 compare points, and checks those (dot-product products) over
-  20,000 random cycles. The project's own proof, in CI, compares the RTL with
-  the placed partition netlist in full; the changes after placement (clock
-  tree, hold buffers, ECO) rest on sign-off's comparison.
+  20,000 random cycles. The project's own equivalence proof compares the RTL
+  with the placed partition netlist in CI, and with the routed one
+  (`make chan-equiv-final`, now part of `make signoff`): on the layouts of
+  ae459d4, rebuilt after R12 to the same netlist, it proved the routed
+  partition equal to its RTL, and fails on a copy with one gate altered.
+  Sign-off's comparison of the top's netlist is a full proof.
 - The bench takes about 12 minutes to compile with optimization, most of it
   in one C++ function made from the bench's main process; the CI command on
   a clean clone of ae459d4 took 21 minutes.
