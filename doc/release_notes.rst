@@ -69,7 +69,10 @@ Open
   synchronizer's first stage without reset) survive its bench, whose mutated
   netlist has no internal names; the project's mutant check catches both.
 - Sign-off's RTL-to-netlist comparison of the partition leaves 263 of 10,383
-  compare points (dot-product products) to 20,000 random cycles.
+  compare points (dot-product products) to 20,000 random cycles. The
+  project's own equivalence proof of the routed partition netlist, made on
+  the same layouts rebuilt from ae459d4 after R12, covers every point; it is
+  part of ``make signoff`` from 04c0888 on.
 - The block has 166,316 placed cells against the plan's estimate of about
   206,000, at 32 lanes, the top of the accepted range.
 - The SRAM macros have typical-only timing views and estimated power, so
