@@ -43,6 +43,8 @@ Signed off
   +5.7 ps (shift FF), IR drop 1.49% VDD and 1.73% VSS, 367 mW at TT on the
   workload (an estimate: the SRAM macros' power is estimated), 35,980
   placed cells.
+- Release bars: ``signoff run --release`` passed at both levels on the R12
+  layouts rebuilt from ae459d4 (R12r), with every figure equal to R12's.
 - Own checks on the R12 layouts, all passing: flat timing of both netlists
   (setup +2.3 ps, hold +9.3 ps), clock insertion and skew (core_clk 418.1 to
   454.7 ps, skew 36.6 ps at SS), the 32 Gray pointers on the routed
@@ -63,8 +65,6 @@ Open
   The top's channel budgets count from the ``ch_clkN`` pin edge, so its hold
   repair puts delay cells on that input; counting them from the partition's
   channel clock arrival would remove them, with a new top layout.
-- The release runs of sign-off (``--release``) are recorded in the R12 run
-  record.
 - Two top mutants in sign-off's draw (JOB_CYCLES saturation, a reset
   synchronizer's first stage without reset) survive its bench, whose mutated
   netlist has no internal names; the project's mutant check catches both.

@@ -141,10 +141,34 @@ func SS, the response inputs keep 413.0 ps of setup with four delay cells
 crossings between core_clk and cfg_clk 13.6 ps (core to cfg) and 10.6 ps
 (cfg to core). The delay cells and the pins by side are as in R11.
 
-Release runs
-------------
+Release runs (R12r)
+-------------------
 
 ``signoff run signoff/NAME.toml --release`` on both levels, which the
 release asks for once nothing is pending, was first started on the R12
 databases after the run; the machine was restarted before either run gave a
-verdict, and the build folder was lost with it. It is not yet recorded.
+verdict, and the build folder was lost with it. R12r repeats it: a clean
+worktree of ae459d4 with an empty build folder, ``make layouts`` (both
+levels to GDS, the top's ECO included, 12 minutes), then each level's
+release run with 8 workers, one after the other:
+
+.. code-block:: text
+
+   SIGNOFF PASS wfe_chan: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS wfe: 31 passed; not applicable: frozen, antenna, rebuilt
+
+(excerpts in ``runs/excerpts/r12r_wfe_chan_release.txt`` and
+``runs/excerpts/r12r_wfe_release.txt``; 23 and 178 minutes). Without
+``--record`` the record check is judged, and both levels' figures lie within
+its bounds of ``runs/signoff.csv``. Every figure that the runs print equals
+R12's: setup +48.3 ps and hold +9.4 ps at the partition, +24.9 ps and
++5.7 ps at the top, 367.02 mW, 12,986 and 15,055 synthesized cells. The
+rebuilt partition netlist is byte for byte the one rebuilt in a second
+checkout (same SHA-256), so the layouts repeat exactly with the pinned
+thread counts.
+
+The project's own equivalence proof ran on the rebuilt routed partition
+netlist (16,292 cells, 2,431 of them HB delay cells): equivalent to the
+RTL, with no compare point left to random cycles, in about a minute; a
+copy with its first NAND2 made a NOR2 ended not equivalent. The proof and
+its bad case are part of ``make signoff`` from commit 04c0888 on.

@@ -251,3 +251,13 @@ estimates. A record follows for each run that decided something.
      - 0
      - n/a
      - the release run; ECO restored 2 port buffers, electrical 13 of 13; IR 1.49% VDD, 1.73% VSS; 367 mW; every own check passes (ae459d4)
+   * - R12r
+     - both
+     - release runs (--release) on the rebuilt R12 layouts: PASS
+     - func SS +24.9
+     - 0
+     - +5.7 (shift FF)
+     - 0
+     - 0
+     - 54.5%
+     - layouts rebuilt from ae459d4 in a clean worktree, figures equal to R12's; wfe_chan 29 passed, wfe 31 passed, record judged (ae459d4)

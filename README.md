@@ -20,9 +20,14 @@ north-east. `runs/wfe_chan_layout.png` shows one routed partition.
 folder: both levels from their sources to GDS, the top's ECO stage included,
 both whole sign-off runs in the `func` and `shift` modes at SS, TT and FF, and
 every own check. It ends with `SIGNOFF PASS wfe_chan` and `SIGNOFF PASS wfe`,
-every own check passes, and `signoff/pending` is empty. The RTL and the
+every own check passes, and `signoff/pending` is empty. Sign-off's release
+bars (`signoff run --release`) then passed at both levels on the same
+layouts rebuilt from ae459d4 (run R12r: `SIGNOFF PASS wfe_chan: 29 passed`,
+`SIGNOFF PASS wfe: 31 passed`, every figure equal to R12's). The RTL and the
 outline are frozen. Release 1.0 is commit ae459d4; the commits after it
-add run records and documents only.
+add run records, documents and the own equivalence proof of the routed
+partition to `make signoff`, and change no design, constraint or layout
+file.
 
 ## Targets and results
 
@@ -104,9 +109,6 @@ from Debian.
   cells on that input. Counting them from the partition's channel clock
   arrival would remove the cells; that needs a new top layout and is not in
   this release.
-- Sign-off's release bars (`signoff run --release`) have no recorded
-  verdict yet: the first attempt on the R12 databases was cut off by a
-  machine restart (R12 run record).
 - Two top mutants in sign-off's draw survive it, JOB_CYCLES saturation
   (2^32 cycles) and a reset synchronizer's first stage without reset.
   Sign-off's mutated netlist has no internal names, so only
