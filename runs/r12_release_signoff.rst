@@ -120,7 +120,7 @@ hand-off scripts as at ae459d4), and read them back:
 ======  ======  ======  =========  ========  ==========
 Mode    Corner  Check   Read-back  Sign-off  Difference
 ======  ======  ======  =========  ========  ==========
-func    SS      setup   24.7       24.9      -0.2
+func    SS      setup   24.7       24.9      -0.3
 func    SS      hold    25.3       25.3      0.0
 func    FF      setup   228.0      227.9     +0.1
 func    FF      hold    9.1        9.1       0.0
@@ -140,6 +140,14 @@ func SS, the response inputs keep 413.0 ps of setup with four delay cells
 (206.8 ps); at func FF the response inputs keep 43.6 ps of hold, and the
 crossings between core_clk and cfg_clk 13.6 ps (core to cfg) and 10.6 ps
 (cfg to core). The delay cells and the pins by side are as in R11.
+
+``make handoff HANDOFF_RUN=R12r`` then built the views again from the R12r
+databases and the parasitics of the R12r release run (24 files in 2 minutes
+15 seconds, manifest naming R12r and ae459d4). Its read-back gave the same
+eight figures as above, the comparison confirmed that the top's release run
+had judged the same DEF and GDS, the GDS and LEF files loaded as above, and
+the delay-cell table (9,843 HB cells at the top, 6,622 of them on the
+response inputs, 755.7 um2, 7.0 uW at TT) equals R11's.
 
 Release runs (R12r)
 -------------------

@@ -61,7 +61,7 @@ benches ran on the same commit beside it.
 | Cells, whole block | about 206,000 (estimate) | 166,316 placed | R12, ae459d4 |
 | Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R12, ae459d4 |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top); the two top survivors caught by `make check-mutants` | R12, ae459d4 |
-| Hand-off views read back | top timed from the delivered views within 10 ps | within 0.3 ps of sign-off, both modes at SS and FF; every GDS and LEF loads | R12, ae459d4 |
+| Hand-off views read back | top timed from the delivered views within 10 ps | within 0.3 ps of sign-off, both modes at SS and FF; every GDS and LEF loads | R12 and R12r, ae459d4 |
 
 Figures that involve the SRAM macros rest on their typical-only views and on
 the per-macro power estimates, so they are estimates. The partition's timing
