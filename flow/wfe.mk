@@ -42,7 +42,11 @@ WFE_ROUTED := $(WFE_BUILD)/3_cts.odb $(WFE_BUILD)/4_route.odb $(WFE_BUILD)/5_eco
 
 $(WFE_ROUTED): LAYOUT_THREADS = 8
 
-$(WFE_BUILD)/3_cts.odb: $(WFE_BUILD)/2_place.odb $(WFE_MODES) $(FLOW_LIBRARY) $(WFE_HOOKS) \
+# The timing stages read every corner's partition view and its clock
+# arrivals, which set the channel budgets once the tree is built.
+WFE_PARTITION_TIMING := $(foreach tag,SS FF,$(addprefix $(WFE_PARTITION_VIEWS)/wfe_chan_$(tag).,lib arrivals))
+
+$(WFE_BUILD)/3_cts.odb: $(WFE_BUILD)/2_place.odb $(WFE_MODES) $(WFE_PARTITION_TIMING) $(FLOW_LIBRARY) $(WFE_HOOKS) \
 		$(addprefix $(WFE_FLOW)/,setup.tcl clocks.tcl cts.tcl)
 	$(call run_layout,wfe,$(WFE_FLOW)/cts.tcl,$(WFE_BUILD)/logs/3_cts.log,$(WFE_LAYOUT_ENV))
 	grep '^clock balance' $(WFE_BUILD)/logs/3_cts.log

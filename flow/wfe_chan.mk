@@ -110,7 +110,9 @@ $(CHAN_ABSTRACT)/wfe_chan.sdc: $(CHAN_CONSTRAINTS)/func.sdc
 CHAN_VIEW_STAGE := $(if $(wildcard $(CHAN_BUILD)/final.odb),final,2_place)
 CHAN_VIEW_INPUTS := $(CHAN_BUILD)/$(CHAN_VIEW_STAGE).odb $(if $(filter final,$(CHAN_VIEW_STAGE)),$(CHAN_BUILD)/final.spef)
 
-$(CHAN_ABSTRACT)/wfe_chan_%.lib: $(CHAN_VIEW_INPUTS) $(CHAN_ABSTRACT)/wfe_chan.sdc $(CHAN_FLOW)/abstract.tcl
+# Each session writes the corner's Liberty view and, beside it, the mean
+# clock arrivals at the registers that the top's constraints count from.
+$(CHAN_ABSTRACT)/wfe_chan_%.lib $(CHAN_ABSTRACT)/wfe_chan_%.arrivals: $(CHAN_VIEW_INPUTS) $(CHAN_ABSTRACT)/wfe_chan.sdc $(CHAN_FLOW)/abstract.tcl
 	$(call run_layout,wfe_chan,$(CHAN_FLOW)/abstract.tcl,$(CHAN_BUILD)/logs/6_abstract_$*.log,BUILD_DIR=$(CHAN_BUILD) CORNER=$(CHAN_CORNER_$*) VIEW_STAGE=$(CHAN_VIEW_STAGE))
 
 $(CHAN_ABSTRACT)/wfe_chan.lef: $(CHAN_ABSTRACT)/wfe_chan_SS.lib

@@ -37,15 +37,50 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
-# Pseudo-channels, each on its own clock
+# Pseudo-channels, each on its own clock. Their budgets count from the mean
+# arrival of ch_clkN at its registers, all of which stand inside partition N.
+# Where the partition is timed from its netlist, as in flat timing, the helper
+# finds them. Where it is a timing model, the budgets count, once the tree is
+# built, from the partition's clock pin plus the mean arrival past that pin at
+# the partition's registers, which the partition's view session writes beside
+# each view (Timing plan, Channel reference). With several corners in one
+# mode, each check takes the bound that is pessimistic for it: the latest
+# arrival for input maximums and output minimums, the earliest for input
+# minimums and output maximums. Returns the reference and both arrivals.
+proc partition_reference {clock partition pin} {
+    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    if {!$tree_built || ![llength [get_lib_cells -quiet */wfe_chan]]} {
+        return [list [at_mean_arrival $clock] 0.0 0.0]
+    }
+    set arrivals {}
+    foreach library [get_libs wfe_chan_*] {
+        if {[info exists ::constraint_corner] && ![string match *_$::constraint_corner [get_name $library]]} {
+            continue
+        }
+        set path [file rootname [get_property $library filename]].arrivals
+        set file [open $path]
+        set found [regexp -line "^$pin (\[0-9.\]+)\$" [read $file] -> arrival]
+        close $file
+        if {!$found} {
+            error "partition reference: no $pin arrival in $path"
+        }
+        lappend arrivals $arrival
+    }
+    if {![llength $arrivals]} {
+        error "partition reference: no partition view in this session gives its clock arrivals"
+    }
+    set edge [list -clock $clock -reference_pin [get_pins $partition/$pin]]
+    return [list $edge [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 foreach channel {0 1 2 3 4 5 6 7} {
-    set channel_edge [at_mean_arrival ch_clk$channel]
+    lassign [partition_reference ch_clk$channel u_chan$channel ch_clk] channel_edge earliest latest
     set response_inputs [get_ports "pc${channel}_rsp_* pc${channel}_req_ready"]
     set request_outputs [get_ports "pc${channel}_req_valid pc${channel}_req_addr* pc${channel}_req_tag*"]
-    set_input_delay {*}$channel_edge -max 560 $response_inputs
-    set_input_delay {*}$channel_edge -min 0 $response_inputs
-    set_output_delay {*}$channel_edge -max 550 $request_outputs
-    set_output_delay {*}$channel_edge -min 0 $request_outputs
+    set_input_delay {*}$channel_edge -max [expr {560 + $latest}] $response_inputs
+    set_input_delay {*}$channel_edge -min [expr {0 + $earliest}] $response_inputs
+    set_output_delay {*}$channel_edge -max [expr {550 - $earliest}] $request_outputs
+    set_output_delay {*}$channel_edge -min [expr {0 - $latest}] $request_outputs
 }
 
 # Activation and result streams
@@ -65,15 +100,16 @@ set_output_delay {*}$cfg_edge -max 800 $register_outputs
 set_output_delay {*}$cfg_edge -min 0 $register_outputs
 
 # Scan ports carry no traffic in this mode. They get the shift budget of 40%
-# of their own chain's clock, so that check_setup sees every port timed.
+# of their own chain's clock, so that check_setup sees every port timed, from
+# the same reference as their clock's other ports.
 foreach channel {0 1 2 3 4 5 6 7} {
     set channel_chain [expr {2 * $channel}]
     set core_chain [expr {2 * $channel + 1}]
-    set channel_edge [at_mean_arrival ch_clk$channel]
-    set_input_delay {*}$channel_edge -max 500 [get_ports scan_in[$channel_chain]]
-    set_input_delay {*}$channel_edge -min 0 [get_ports scan_in[$channel_chain]]
-    set_output_delay {*}$channel_edge -max 500 [get_ports scan_out[$channel_chain]]
-    set_output_delay {*}$channel_edge -min 0 [get_ports scan_out[$channel_chain]]
+    lassign [partition_reference ch_clk$channel u_chan$channel ch_clk] channel_edge earliest latest
+    set_input_delay {*}$channel_edge -max [expr {500 + $latest}] [get_ports scan_in[$channel_chain]]
+    set_input_delay {*}$channel_edge -min [expr {0 + $earliest}] [get_ports scan_in[$channel_chain]]
+    set_output_delay {*}$channel_edge -max [expr {500 - $earliest}] [get_ports scan_out[$channel_chain]]
+    set_output_delay {*}$channel_edge -min [expr {0 - $latest}] [get_ports scan_out[$channel_chain]]
     set_input_delay {*}$core_edge -max 400 [get_ports scan_in[$core_chain]]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_in[$core_chain]]
     set_output_delay {*}$core_edge -max 400 [get_ports scan_out[$core_chain]]

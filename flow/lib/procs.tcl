@@ -37,15 +37,23 @@ proc read_libraries {corner} {
 
 # Each corner becomes a scene of the first mode read. Later modes get scenes
 # of their own from define_mode_scenes, before their constraints are read.
+# With corner_modes set, the libraries are read without corners and every
+# mode is read once for each corner instead, as a mode of its own.
 proc read_corner_libraries {corners} {
-    define_corners {*}$corners
+    if {!$::corner_modes} {
+        define_corners {*}$corners
+    }
     read_lef $::tech_lef
     foreach lef [concat $::cell_lefs $::macro_lefs] {
         read_lef $lef
     }
     foreach corner $corners {
         foreach liberty [corner_liberty $corner] {
-            read_liberty -corner $corner $liberty
+            if {$::corner_modes} {
+                read_liberty $liberty
+            } else {
+                read_liberty -corner $corner $liberty
+            }
         }
     }
 }
@@ -57,21 +65,54 @@ proc define_mode_scenes {mode corners} {
     }
 }
 
+# The timing mode and scene of one mode of the constraints at one corner.
+proc corner_mode {mode corner} {
+    return [expr {$::corner_modes ? "${mode}_$corner" : $mode}]
+}
+
+proc corner_scene {mode corner} {
+    if {$::corner_modes || $mode ne [lindex $::timing_modes 0]} {
+        return ${mode}_$corner
+    }
+    return $corner
+}
+
 # The first mode takes the scenes of the corners, and every later mode gets
-# its own. Once the tree is built, every clock is propagated.
+# its own. With corner_modes, each mode and corner is a mode with one scene of
+# the same name, and while its constraints are read ::constraint_corner holds
+# the corner's library tag, so that a value that differs between corners
+# can be given for each. Once the tree is built, every clock is propagated.
 proc read_modes {modes corners} {
-    set first 1
-    foreach {mode sdc} $modes {
-        set known [lmap scene [get_scenes] {get_name $scene}]
-        if {!$first && "${mode}_[lindex $corners 0]" ni $known} {
-            define_mode_scenes $mode $corners
+    if {$::corner_modes} {
+        foreach {mode sdc} $modes {
+            foreach corner $corners {
+                set name [corner_mode $mode $corner]
+                if {$name ni [lmap scene [get_scenes] {get_name $scene}]} {
+                    set_mode $name
+                    define_scene $name -mode $name -liberty [corner_liberty $corner]
+                }
+                set ::constraint_corner [dict get $::corner_tags $corner]
+                set failed [catch {read_constraints $sdc $name} message]
+                unset ::constraint_corner
+                if {$failed} {
+                    error $message
+                }
+            }
         }
-        read_constraints $sdc $mode
-        set first 0
+    } else {
+        set first 1
+        foreach {mode sdc} $modes {
+            set known [lmap scene [get_scenes] {get_name $scene}]
+            if {!$first && "${mode}_[lindex $corners 0]" ni $known} {
+                define_mode_scenes $mode $corners
+            }
+            read_constraints $sdc $mode
+            set first 0
+        }
     }
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        foreach {mode sdc} $modes {
-            set_mode $mode
+        foreach mode [get_modes] {
+            set_mode [get_name $mode]
             set_propagated_clock [all_clocks]
         }
     }
@@ -232,6 +273,35 @@ proc report_stage_timing {name} {
         -fields {slew cap fanout} -digits 1 > $report/setup_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report/electrical.txt
     check_setup -verbose > $report/check_setup.txt
+}
+
+# Worst setup and hold of each port family, from its inputs and to its
+# outputs, in each scene of the modes that constrain it. A family is a name,
+# a direction and a port pattern; a family that matches no port stops the
+# report.
+proc report_port_families {name families} {
+    set report $::build_dir/reports/$name
+    file mkdir $report
+    set lines [list [format "%-18s %-12s %10s %10s" family scene setup hold]]
+    foreach {family direction pattern} $families {
+        set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+        if {![llength $ports]} {
+            error "port family $family matches no $direction"
+        }
+        set side_option [expr {$direction eq "input" ? "-from" : "-to"}]
+        foreach scene [get_scenes] {
+            set row [list $family [get_name $scene]]
+            foreach side {max min} {
+                set worst [find_timing_paths $side_option $ports -path_delay $side -scenes $scene -sort_by_slack]
+                lappend row [expr {[llength $worst] ? [format %.1f [sta::time_sta_ui [[lindex $worst 0] slack]]] : "-"}]
+            }
+            lappend lines [format "%-18s %-12s %10s %10s" {*}$row]
+        }
+    }
+    set channel [open $report/port_families.txt w]
+    puts $channel [join $lines "\n"]
+    close $channel
+    puts [join $lines "\n"]
 }
 
 # Worst and total negative slack, setup and hold, for each scene of each mode.

@@ -17,6 +17,10 @@ set manufacturing_grid 0.001
 # Liberty names tag the corner by process: SS 0.63 V 100 C, FF 0.77 V 25 C, TT 0.70 V 0 C.
 set corner_tags {slow SS fast FF typical TT}
 
+# A level whose constraints give a value for each corner times each mode at
+# each corner as a mode of its own (read_modes).
+set corner_modes 0
+
 # Flops and clock gates are LVT only, so SLVT brings no SEQ library.
 set lvt_groups {SEQ INVBUF AO OA SIMPLE}
 set slvt_groups {INVBUF AO OA SIMPLE}

@@ -70,12 +70,12 @@ foreach channel {0 1 2 3 4 5 6 7} {
 set ::clock_tree_built 1
 read_modes $timing_modes $timing_corners
 estimate_parasitics -placement
-set_mode func
+set_mode [corner_mode func slow]
 
-set core_middle [window_middle core_clk slow 1]
+set core_middle [window_middle core_clk [corner_scene func slow] 1]
 set cfg_mux [clock_mux cfg_clk]
 delay_chain [get_name [get_nets -of_objects [mux_output $cfg_mux]]] {} $cfg_mux $core_middle \
-    {window_middle cfg_clk slow} $clock_balance_buffer cfg_clk_delay
+    [list window_middle cfg_clk [corner_scene func slow]] $clock_balance_buffer cfg_clk_delay
 
 # In shift mode both clock pins of a partition take scan_clk, the core pin at
 # the end of the core tree and the channel pin through its mux and driver,
@@ -83,7 +83,7 @@ delay_chain [get_name [get_nets -of_objects [mux_output $cfg_mux]]] {} $cfg_mux 
 # that mode, only a hold margin for this balance, so each channel mux gets its
 # scan clock through a chain that brings the channel pin to the core pin's
 # arrival. The functional clocks do not pass these chains.
-set_mode shift
+set_mode [corner_mode shift slow]
 foreach channel {0 1 2 3 4 5 6 7} {
     set mux [clock_mux ch_clk$channel]
     set scan_pins {}
@@ -107,8 +107,8 @@ foreach channel {0 1 2 3 4 5 6 7} {
     set partition [dict get $channel_partitions $channel]
     set core_pin [get_pins [get_full_name $partition]/core_clk]
     set channel_pin [get_pins [get_full_name $partition]/ch_clk]
-    delay_chain {} $scan_pins $mux [pin_arrival $core_pin shift_slow] \
-        [list pin_arrival $channel_pin shift_slow] $clock_balance_buffer scan_clk_delay$channel
+    delay_chain {} $scan_pins $mux [pin_arrival $core_pin [corner_scene shift slow]] \
+        [list pin_arrival $channel_pin [corner_scene shift slow]] $clock_balance_buffer scan_clk_delay$channel
 }
 array unset ::scan_clock_cache
 
@@ -138,6 +138,7 @@ report_clock_tree 3_cts
 report_clock_levels 3_cts
 report_stage_timing 3_cts
 report_scene_timing 3_cts
+report_port_families 3_cts $port_families
 check_constraint_coverage
 check_macro_placement
 check_supply_pins

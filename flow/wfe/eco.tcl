@@ -83,8 +83,8 @@ if {[info exists ::env(ECO_HOLD_MARGIN)]} {
 set block [ord::get_db_block]
 set port_buffer_cell BUFx2_ASAP7_75t_L
 set clock_ports {}
-foreach {mode sdc} $timing_modes {
-    set_mode $mode
+foreach mode [get_modes] {
+    set_mode [get_name $mode]
     foreach clock [all_clocks] {
         foreach source [get_property $clock sources] {
             lappend clock_ports [get_full_name $source]

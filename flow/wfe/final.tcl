@@ -26,5 +26,6 @@ report_clock_tree 5_final
 report_clock_levels 5_final
 report_stage_timing 5_final
 report_scene_timing 5_final
+report_port_families 5_final $port_families
 report_design_area
 check_constraint_coverage

@@ -24,6 +24,7 @@ file mkdir $report_dir
 global_route -guide_file $build_dir/4_route.guide -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_scene_timing 4_route_global
+report_port_families 4_route_global $port_families
 
 # DETAILED ROUTE
 detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_signal_layer \

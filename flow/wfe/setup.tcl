@@ -96,8 +96,13 @@ set scan_clock_port scan_clk
 set synchronizer_first_stage {*.stage_first*}
 
 # TIMING SCENES
+# The channel budgets count from the partitions' registers, whose clock
+# arrival past the partition pin differs between corners, so each mode is
+# timed at each corner as a mode of its own (func_slow, func_fast, shift_slow
+# and shift_fast), with that corner's arrival.
 set timing_corners {slow fast}
 set timing_modes [list func $func_sdc shift $project_root/constraints/wfe/shift.sdc]
+set corner_modes 1
 
 # CLOCK TREE
 # The core clock trunk runs along the strip on M6 and M7, so the tree is
@@ -121,12 +126,25 @@ set channel_clock_driver BUFx8_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_offset 2.5
 
-# With no register of its own at the top, a channel clock's input delays
-# count from its port edge, while the partition's registers take the edge
-# some 160 ps later at SS. Every response input then needs hold buffers, far
-# beyond the repair's default share of new buffers.
+# The channel budgets count from the partition's registers, but in shift
+# mode the response inputs still need a hold cell each at FF: their reference
+# is the partition's clock pin at the end of the long scan clock path, whose
+# early and late arrivals the derates set some 50 ps apart, with no credit
+# for the path that the capturing registers share (Timing plan, Channel
+# reference). That is more new buffers than the repair's default share.
 set hold_margin 10
 set hold_buffer_percent 60
+
+# PORT FAMILIES
+# The stage reports give each family's worst setup and hold.
+set port_families {
+    pcN_rsp_*       input  pc*_rsp_*
+    pcN_req_ready   input  pc*_req_ready
+    pcN_req_*       output pc*_req_*
+    act_*           input  act_*
+    res_ready       input  res_ready
+    axil_*          input  axil_*
+}
 
 # FILL
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}

@@ -24,6 +24,19 @@ if {$stage eq "final"} {
 set tag [dict get $corner_tags $corner]
 write_timing_model -library_name ${top_module}_$tag $abstract_dir/${top_module}_$tag.lib
 
+# CLOCK ARRIVALS
+# The top counts its channel budgets from the mean arrival of the channel
+# clock at this level's registers, which the model hides. Each view gets the
+# mean rising arrival past each clock pin, in ps, at its corner, as the
+# constraints' helper measures it; with ideal clocks it is zero.
+set arrivals [open $abstract_dir/${top_module}_$tag.arrivals w]
+puts $arrivals "# Written by flow/wfe_chan/abstract.tcl from the $stage layout at the $corner corner:"
+puts $arrivals "# mean rising arrival past the clock pin at the registers, ps."
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    puts $arrivals [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+}
+close $arrivals
+
 # The outline, pins and blockages are the same at every corner.
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $abstract_dir/$top_module.lef
