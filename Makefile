@@ -82,6 +82,7 @@ SIGNOFF_CHECKS := \
 	"check-clocks" \
 	"check-vt" \
 	"check-flat" \
+	"check-flat-reference-case" \
 	"ci-floorplan" \
 	"top-check-floorplan" \
 	"chan-equiv-final" \

@@ -7,6 +7,8 @@ from session import PROJECT_ROOT, SCRIPT_DIR, CheckError, finish, run_tcl
 
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 SLACK_LINE = re.compile(r"^slack (max|min) (-?[0-9.]+) (\S+) (\S+)$")
+REFERENCE_LINE = re.compile(r"^reference (ch_clk\d) mean (-?[0-9.]+) pin (-?[0-9.]+)$")
+FAMILY_LINE = re.compile(r"^family (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
 
 
 def write_top_netlist(layout, out, threads):
@@ -22,6 +24,8 @@ def measure(mode, corner, inputs, out, threads):
                     dict(inputs, LEVEL="flat", MODE=mode, CORNER=corner))
     notes = [line for line in lines if line.startswith(("corner ", "input ", "parasitics ", "clocks "))]
     slacks = {}
+    families = []
+    references = []
     problems = []
     if "clocks ideal" in lines:
         problems.append(f"{mode} {CORNER_TAGS[corner]}: clocks are ideal, because a level has no built tree")
@@ -32,10 +36,37 @@ def measure(mode, corner, inputs, out, threads):
                 slacks[match.group(1)] = (float(match.group(2)), match.group(3), match.group(4))
             else:
                 problems.append(f"{mode} {CORNER_TAGS[corner]}: unparsed line '{line}'")
+        if line.startswith("reference "):
+            match = REFERENCE_LINE.match(line)
+            if match:
+                references.append((match.group(1), float(match.group(2)), float(match.group(3))))
+            else:
+                problems.append(f"{mode} {CORNER_TAGS[corner]}: unparsed line '{line}'")
+        if line.startswith("family "):
+            match = FAMILY_LINE.match(line)
+            if match:
+                families.append((match.group(1), float(match.group(2)), float(match.group(3))))
+            else:
+                problems.append(f"{mode} {CORNER_TAGS[corner]}: unparsed line '{line}'")
+    if mode == "func" and "clocks ideal" not in lines and len(references) != 8:
+        problems.append(f"{mode} {CORNER_TAGS[corner]}: {len(references)} channel references measured, not 8")
+    if len(families) != 3:
+        problems.append(f"{mode} {CORNER_TAGS[corner]}: {len(families)} channel port families timed, not 3")
     for side in ("max", "min"):
         if side not in slacks:
             problems.append(f"{mode} {CORNER_TAGS[corner]}: no {'setup' if side == 'max' else 'hold'} path timed")
-    return slacks, notes, problems
+    return slacks, families, references, notes, problems
+
+
+def partition_arrival(path):
+    """The partition's mean ch_clk arrival past its pin, from the file beside its view."""
+    if not path.exists():
+        return None
+    for line in path.read_text().splitlines():
+        match = re.match(r"^ch_clk (-?[0-9.]+)$", line)
+        if match:
+            return float(match.group(1))
+    return None
 
 
 def main():
@@ -49,6 +80,10 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(CORNER_TAGS))
     parser.add_argument("--min-setup", type=float, default=0.0, help="least setup slack, ps")
     parser.add_argument("--min-hold", type=float, default=0.0, help="least hold slack, ps")
+    parser.add_argument("--partition-views", type=Path, default=PROJECT_ROOT / "build/wfe_chan/abstract",
+                        help="folder of the partition's views, whose wfe_chan_TAG.arrivals the top's constraints read")
+    parser.add_argument("--reference-tolerance", type=float, default=10.0,
+                        help="largest difference, ps, between the flat mean channel clock arrival and the top's reference")
     parser.add_argument("--out", type=Path, default=PROJECT_ROOT / "build/checks-sta/flat")
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
@@ -77,17 +112,31 @@ def main():
     }
 
     rows = []
+    family_rows = []
+    reference_rows = []
     for mode in arguments.modes:
         for corner in arguments.corners:
             tag = CORNER_TAGS[corner]
             try:
-                slacks, notes, problems = measure(mode, corner, inputs, arguments.out, arguments.threads)
+                slacks, families, references, notes, problems = measure(mode, corner, inputs, arguments.out, arguments.threads)
             except CheckError as error:
                 failures.append(f"{mode} {tag}: {error}")
                 continue
             for note in notes:
                 print(f"{mode} {tag} {note}")
             failures.extend(problems)
+            if references:
+                arrival = partition_arrival(arguments.partition_views / f"wfe_chan_{tag}.arrivals")
+                if arrival is None:
+                    failures.append(f"{mode} {tag}: no ch_clk arrival in {arguments.partition_views}/wfe_chan_{tag}.arrivals")
+                for clock, mean, pin in references:
+                    offset = mean - (pin + arrival) if arrival is not None else float("nan")
+                    reference_rows.append((tag, clock, mean, pin, arrival, offset))
+                    if arrival is not None and abs(offset) > arguments.reference_tolerance:
+                        failures.append(f"{mode} {tag}: {clock} flat mean {mean:.1f} ps, top reference "
+                                        f"{pin:.1f} + {arrival:.1f} ps, {offset:+.1f} ps apart")
+            for family in families:
+                family_rows.append((mode, tag) + family)
             if "max" in slacks and "min" in slacks:
                 rows.append((mode, tag, slacks["max"], slacks["min"]))
                 if slacks["max"][0] < arguments.min_setup:
@@ -101,6 +150,15 @@ def main():
     print(f"{'mode':6} {'corner':6} {'setup WNS (ps)':>14} {'hold WNS (ps)':>13}")
     for mode, tag, setup, hold in rows:
         print(f"{mode:6} {tag:6} {setup[0]:14.1f} {hold[0]:13.1f}")
+    print()
+    print(f"{'mode':6} {'corner':6} {'family':14} {'setup (ps)':>10} {'hold (ps)':>10}")
+    for mode, tag, family, setup, hold in family_rows:
+        print(f"{mode:6} {tag:6} {family:14} {setup:10.1f} {hold:10.1f}")
+    print()
+    print(f"{'corner':6} {'clock':8} {'flat mean':>10} {'pin':>8} {'partition':>10} {'difference':>11}")
+    for tag, clock, mean, pin, arrival, offset in reference_rows:
+        print(f"{tag:6} {clock:8} {mean:10.1f} {pin:8.1f} {arrival if arrival is not None else float('nan'):10.1f} {offset:+11.1f}")
+    print(f"reference: flat mean within {arguments.reference_tolerance:g} ps of the top's pin arrival plus the partition's")
     print(f"limits: setup slack at least {arguments.min_setup:g} ps, hold slack at least {arguments.min_hold:g} ps")
     finish(failures)
 

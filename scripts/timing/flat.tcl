@@ -85,6 +85,52 @@ foreach side {max min} {
     puts [format "slack %s %.1f %s %s" $side [sta::time_sta_ui [$path_end slack]] \
         [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
 }
+# CHANNEL REFERENCE
+# In the functional mode the channel budgets count from the mean arrival of
+# ch_clkN at partition N's registers, which this flat session measures. The
+# top, which sees the partition as a model, counts from the arrival at the
+# partition's clock pin plus the partition's own mean arrival past that pin.
+# Each line gives, for one channel, the flat mean and the arrival at the
+# output of the cell that drives the partition pin, so that the difference
+# can be set against the partition's own figure.
+if {$mode eq "func" && $tree_built} {
+    foreach partition $partitions {
+        set channel [string range $partition end end]
+        set net [get_nets -of_objects [get_pins $partition/ch_clk]]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "$partition/ch_clk: no single driver"
+        }
+        sta::redirect_string_begin
+        report_arrival -digits 3 $driver
+        set text [sta::redirect_string_end]
+        if {![regexp {\(ch_clk[0-7] \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            error "no rising ch_clk$channel arrival at [get_full_name $driver]"
+        }
+        puts [format "reference ch_clk%s mean %.1f pin %.1f" $channel [mean_clock_arrival ch_clk$channel] \
+            [expr {($early + $late) / 2.0}]]
+    }
+}
+
+# PORT FAMILIES
+# Worst setup and hold from each channel input family and to the request
+# outputs, for the run records.
+foreach {family direction pattern} {pcN_rsp_* input pc*_rsp_* pcN_req_ready input pc*_req_ready pcN_req_* output pc*_req_*} {
+    set ports [get_ports -quiet -filter "direction == $direction" $pattern]
+    if {![llength $ports]} {
+        error "port family $family matches no $direction"
+    }
+    set side_option [expr {$direction eq "input" ? "-from" : "-to"}]
+    set row [list $family]
+    foreach side {max min} {
+        set worst [find_timing_paths $side_option $ports -path_delay $side -sort_by_slack]
+        if {![llength $worst]} {
+            error "port family $family: no [expr {$side eq "max" ? "setup" : "hold"}] path timed"
+        }
+        lappend row [format %.1f [sta::time_sta_ui [[lindex $worst 0] slack]]]
+    }
+    puts "family [join $row]"
+}
 report_checks -path_delay max -group_path_count 5 -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1
 puts "done"

@@ -4,7 +4,7 @@ TIMING_OUT ?= $(PROJECT_ROOT)/build/checks-sta
 TIMING_THREADS ?= 4
 TIMING_ARGS ?=
 
-.PHONY: check-gray check-clocks check-vt check-flat
+.PHONY: check-gray check-clocks check-vt check-flat check-flat-reference-case
 
 # Each check reads the newest layout of each level unless TIMING_ARGS names
 # another, and exits non-zero on a miss or on an input it cannot read.
@@ -19,3 +19,18 @@ check-vt:
 
 check-flat:
 	cd $(PROJECT_ROOT) && python3 -B $(TIMING_SCRIPTS)/check_flat.py --out $(TIMING_OUT)/flat --threads $(TIMING_THREADS) $(TIMING_ARGS)
+
+# BAD CASE
+# The top's channel reference taken as the pin edge, through a partition
+# arrival of zero, must fail the comparison with the flat mean. One session,
+# the functional mode at FF, serves; the check must fail on the reference
+# alone.
+check-flat-reference-case:
+	mkdir -p $(TIMING_OUT)
+	cd $(PROJECT_ROOT) && { python3 -B $(TIMING_SCRIPTS)/check_flat.py --out $(TIMING_OUT)/flat-reference-case \
+		--threads $(TIMING_THREADS) --modes func --corners fast \
+		--partition-views $(PROJECT_ROOT)/tests/cases/flat_reference $(TIMING_ARGS) \
+		> $(TIMING_OUT)/flat-reference-case.txt 2>&1; status=$$?; }; \
+	grep '^FAIL' $(TIMING_OUT)/flat-reference-case.txt; \
+	test $$status -eq 1 && test $$(grep -c '^FAIL: .* ps apart$$' $(TIMING_OUT)/flat-reference-case.txt) -eq 8 \
+	  && test $$(grep -c '^FAIL' $(TIMING_OUT)/flat-reference-case.txt) -eq 8
