@@ -29,7 +29,7 @@ $(error name the run, as in make handoff HANDOFF_RUN=R11)
 endif
 endif
 
-.PHONY: handoff handoff-views handoff-check handoff-check-timing handoff-check-gds handoff-check-lef \
+.PHONY: handoff handoff-views handoff-check handoff-check-timing handoff-check-standalone-case handoff-check-gds handoff-check-lef \
 	handoff-figures FORCE
 
 # INPUTS
@@ -96,24 +96,28 @@ $(HANDOFF_TOP)/wfe_%.spef: $(HANDOFF_LOGS)/inputs.txt
 	mkdir -p $(dir $@)
 	cp $(HANDOFF_SIGNOFF_DIR)/wfe/parasitics/$*.spef $@
 
-$(HANDOFF_CHAN)/%.sdc: $(PROJECT_ROOT)/constraints/wfe_chan/%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
-
-$(HANDOFF_TOP)/%.sdc: $(PROJECT_ROOT)/constraints/wfe/%.sdc
-	mkdir -p $(dir $@)
-	cp $< $@
-
 # PARTITION TIMING MODELS
 # One session for each mode and corner, from the mode's constraints less
 # the port drivers, the global derates and the case on scan_en, as for the
 # views that the top is built with.
-$(HANDOFF_LOGS)/wfe_chan_%.sdc: $(PROJECT_ROOT)/constraints/wfe_chan/%.sdc
+$(HANDOFF_LOGS)/wfe_chan_func.sdc: $(PROJECT_ROOT)/constraints/wfe_chan/func.sdc
 	mkdir -p $(dir $@)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate .*[0-9]$$/d' -e '/^set_case_analysis.*scan_en/d' $< > $@
 
+# In shift mode one clock enters at both clock pins. A model relates each of
+# its checks to one pin of its clock, so with a single scan_clk every check
+# would hang on core_clk, channel-side registers included. The model's
+# session gives each pin a clock of its own, with the same period and
+# uncertainty, so that every check stays on the pin that clocks its register.
+$(HANDOFF_LOGS)/wfe_chan_shift.sdc: $(PROJECT_ROOT)/constraints/wfe_chan/shift.sdc
+	mkdir -p $(dir $@)
+	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate .*[0-9]$$/d' -e '/^set_case_analysis.*scan_en/d' \
+		-e 's/^create_clock -name scan_clk -period \([0-9.]*\) \[get_ports {core_clk ch_clk}\]$$/create_clock -name scan_clk -period \1 [get_ports core_clk]\ncreate_clock -name scan_clk_channel -period \1 [get_ports ch_clk]/' \
+		-e 's/\[get_clocks scan_clk\]/[get_clocks {scan_clk scan_clk_channel}]/' $< > $@
+	@test $$(grep -c 'scan_clk_channel' $@) -eq 3 || { echo "$@: the scan clock was not split into one clock a pin"; rm -f $@; exit 1; }
+
 define partition_model
-$(HANDOFF_CHAN)/wfe_chan_$(1)_$(2).lib: $(HANDOFF_LOGS)/inputs.txt $(HANDOFF_LOGS)/wfe_chan_$(1).sdc $(HANDOFF_FLOW)/liberty.tcl
+$(HANDOFF_CHAN)/wfe_chan_$(1)_$(2).lib $(if $(filter func,$(1)),$(HANDOFF_CHAN)/wfe_chan_$(1)_$(2).arrivals) &: $(HANDOFF_LOGS)/inputs.txt $(HANDOFF_LOGS)/wfe_chan_$(1).sdc $(HANDOFF_FLOW)/liberty.tcl
 	mkdir -p $(HANDOFF_CHAN)
 	$$(call run_layout,wfe_chan,$(HANDOFF_FLOW)/liberty.tcl,$(HANDOFF_LOGS)/liberty_$(1)_$(2).log,\
 		BUILD_DIR=$(HANDOFF_LOGS)/wfe_chan_$(1)_$(2) CORNER=$(HANDOFF_CORNER_$(2)) MODE=$(1) \
@@ -123,8 +127,33 @@ $(HANDOFF_CHAN)/wfe_chan_$(1)_$(2).lib: $(HANDOFF_LOGS)/inputs.txt $(HANDOFF_LOG
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call partition_model,$(mode),$(corner)))))
 
+# The functional session writes the clock arrivals past each partition pin;
+# the tree past a pin is the same in shift mode, which drives both pins
+# from scan_clk.
+$(HANDOFF_CHAN)/wfe_chan_shift_%.arrivals: $(HANDOFF_CHAN)/wfe_chan_func_%.arrivals
+	{ echo "# A copy of wfe_chan_func_$*.arrivals: the tree past each clock pin is the same in shift mode."; cat $<; } > $@
+
+# STAND-ALONE CONSTRAINTS
+# Each level's constraints for each mode and corner, as the timer read them
+# on the delivered netlist and parasitics, written back with every clock
+# reference resolved. The top's channel budgets take the partition's clock
+# arrivals from beside its model of the same mode and corner.
+define level_sdc
+$(HANDOFF_DIR)/$(1)/$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1)/$(1)_$(3).spef \
+		$(PROJECT_ROOT)/constraints/$(1)/$(2).sdc $(HANDOFF_FLOW)/sdc.tcl \
+		$(if $(filter wfe,$(1)),$(HANDOFF_CHAN)/wfe_chan_$(2)_$(3).lib $(HANDOFF_CHAN)/wfe_chan_$(2)_$(3).arrivals)
+	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) WFE_SDC=$(PROJECT_ROOT)/constraints/wfe/func.sdc \
+		LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) HANDOFF_SDC_OUT=$$@ \
+		sta -no_init -no_splash -exit $(HANDOFF_FLOW)/sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 \
+		|| { rm -f $$@; tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; exit 1; }
+	grep -E '^(sdc|reference) ' $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log
+endef
+$(foreach level,wfe_chan wfe,$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call level_sdc,$(level),$(mode),$(corner))))))
+
 # VIEWS AND MANIFEST
-HANDOFF_LEVEL_VIEWS = $(1).gds $(1).v $(1)_physical.v $(1).lef func.sdc shift.sdc \
+HANDOFF_LEVEL_VIEWS = $(1).gds $(1).v $(1)_physical.v $(1).lef \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner).sdc)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).spef)
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_CHAN)/,$(call HANDOFF_LEVEL_VIEWS,wfe_chan)) \
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHAN)/wfe_chan_$(mode)_$(corner).lib)) \
@@ -136,7 +165,8 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_SCRIPTS)/manifest.py FOR
 		--note "Each level's SPEF is the extraction of its sign-off run. SS, TT and FF are one extraction under three names, because the kit has a single set of extraction rules." \
 		--note "The partition's Liberty comes from the flow's own extraction, the one the top was built and signed off with." \
 		--note "The partition's Liberty is written for each mode and corner in a session of its own, without port drivers or global derates." \
-		--note "The physical netlists keep fill and tap cells with supply pins. The others leave them out."
+		--note "The physical netlists keep fill and tap cells with supply pins. The others leave them out." \
+		--note "Each MODE_CORNER.sdc is plain SDC: the project's constraints as the timer read them on the delivered netlist and parasitics, with every clock reference resolved for that corner." 
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -154,11 +184,11 @@ HANDOFF_CLOCK_PAIRS := core_clk:cfg_clk cfg_clk:core_clk
 HANDOFF_READBACK := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(HANDOFF_LOGS)/readback_$(mode)_$(corner)/slack.txt))
 
 define top_readback
-$(HANDOFF_LOGS)/readback_$(1)_$(2)/slack.txt: $(HANDOFF_TOP)/wfe.v $(HANDOFF_TOP)/wfe_$(2).spef $(HANDOFF_TOP)/$(1).sdc \
+$(HANDOFF_LOGS)/readback_$(1)_$(2)/slack.txt: $(HANDOFF_TOP)/wfe.v $(HANDOFF_TOP)/wfe_$(2).spef $(HANDOFF_TOP)/$(1)_$(2).sdc \
 		$(HANDOFF_CHAN)/wfe_chan_$(1)_$(2).lib $(HANDOFF_FLOW)/timing.tcl
 	mkdir -p $(HANDOFF_LOGS)/readback_$(1)_$(2)
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) BUILD_DIR=$(HANDOFF_LOGS)/readback_$(1)_$(2) \
-		WFE_SDC=$(HANDOFF_TOP)/func.sdc MODE=$(1) CORNER=$(HANDOFF_CORNER_$(2)) PORT_FAMILIES='$(HANDOFF_PORT_FAMILIES)' \
+		WFE_SDC=$(HANDOFF_TOP)/func_$(2).sdc MODE=$(1) CORNER=$(HANDOFF_CORNER_$(2)) PORT_FAMILIES='$(HANDOFF_PORT_FAMILIES)' \
 		$(if $(filter func,$(1)),CLOCK_PAIRS='$(HANDOFF_CLOCK_PAIRS)') \
 		sta -no_init -no_splash -exit $(HANDOFF_FLOW)/timing.tcl > $(HANDOFF_LOGS)/timing_$(1)_$(2).log 2>&1 \
 		|| { tail -n 20 $(HANDOFF_LOGS)/timing_$(1)_$(2).log; exit 1; }
@@ -169,13 +199,32 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,$(eval $(call top_readbac
 # The notch is the chip's, and no shape of the top may reach into it.
 HANDOFF_NOTCH := 248.022,129.06,992.088,258.12
 
-handoff-check: handoff-check-timing handoff-check-gds handoff-check-lef
+handoff-check: handoff-check-timing handoff-check-standalone-case handoff-check-gds handoff-check-lef
 
 handoff-check-timing: $(HANDOFF_READBACK)
 	python3 $(HANDOFF_SCRIPTS)/compare.py $(HANDOFF_READBACK) --tolerance $(HANDOFF_TOLERANCE) \
 		$(if $(wildcard $(HANDOFF_SIGNOFF_REPORT)),--report $(HANDOFF_SIGNOFF_REPORT) \
 		  --judged build/wfe/final.def=$(WFE_BUILD)/final.def --judged build/wfe/final.gds=$(HANDOFF_TOP)/wfe.gds) \
 		$(foreach figure,$(HANDOFF_SIGNOFF_FIGURES),--figure $(figure))
+
+# BAD CASE
+# The read-back must refuse constraints that still need the sign-off helper:
+# the project's own functional constraints in place of the delivered SS file.
+HANDOFF_CASE := $(HANDOFF_LOGS)/standalone_case
+
+handoff-check-standalone-case: $(HANDOFF_TOP)/wfe.v $(HANDOFF_TOP)/wfe_SS.spef $(HANDOFF_CHAN)/wfe_chan_func_SS.lib
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)/wfe $(HANDOFF_CASE)/wfe_chan $(HANDOFF_CASE)/run
+	ln -s $(HANDOFF_TOP)/wfe.v $(HANDOFF_TOP)/wfe_SS.spef $(HANDOFF_CASE)/wfe/
+	ln -s $(HANDOFF_CHAN)/wfe_chan_func_SS.lib $(HANDOFF_CASE)/wfe_chan/
+	cp $(PROJECT_ROOT)/constraints/wfe/func.sdc $(HANDOFF_CASE)/wfe/func_SS.sdc
+	@cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_DIR=$(HANDOFF_CASE) BUILD_DIR=$(HANDOFF_CASE)/run \
+		WFE_SDC=$(HANDOFF_CASE)/wfe/func_SS.sdc MODE=func CORNER=slow \
+		sta -no_init -no_splash -exit $(HANDOFF_FLOW)/timing.tcl > $(HANDOFF_CASE)/timing.log 2>&1; \
+	status=$$?; grep -h 'sources a file' $(HANDOFF_CASE)/timing.log; \
+	if [ $$status -ne 0 ] && grep -q 'sources a file' $(HANDOFF_CASE)/timing.log; then \
+	  echo "handoff-check-standalone-case: refused as it must"; \
+	else echo "handoff-check-standalone-case: constraints that source the helper were not refused"; exit 1; fi
 
 handoff-check-gds: $(HANDOFF_TOP)/wfe.gds $(HANDOFF_CHAN)/wfe_chan.gds
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/gds_check.py $(HANDOFF_CHAN)/wfe_chan.gds=wfe_chan $(HANDOFF_TOP)/wfe.gds=wfe \

@@ -52,8 +52,21 @@ if {[llength $missing]} {
 }
 
 # CONSTRAINTS
-set ::clock_tree_built 1
-read_constraints $handoff_dir/$top_module/$mode.sdc
+# The delivered constraints of this mode and corner stand alone: the
+# sign-off helper that the project's own constraints source must not be
+# needed, nor be defined by them.
+set sdc $handoff_dir/$top_module/${mode}_$tag.sdc
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+if {[regexp -line {^\s*source\M} $text]} {
+    error "$sdc sources a file"
+}
+read_constraints $sdc
+if {[llength [info procs at_mean_arrival]] || [llength [info procs mean_clock_arrival]]} {
+    error "$sdc defines the sign-off helper's procedures"
+}
+puts "readback constraints $sdc stand alone"
 
 # SLACK
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
