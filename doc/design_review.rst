@@ -14,7 +14,8 @@ made by ``make signoff`` from a clean checkout of commit ae459d4, with the
 project's own mutant and probe benches run on the same commit. Bench runs
 are named by their ``+test=`` value and runs by their ID in the run table. A row passes when everything that
 covers it has run and passed. Otherwise it stays open, and the status says
-what is missing.
+what is missing. Rows H-1 and H-2 are findings of the review of release
+1.0, and their statuses name the runs of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +270,25 @@ and already handled means that the design needed none.
      - ``reset_core`` (a START and an EVENTS write in the core reset, and a
        START swept across the fall of ``core_rst_n``), ``registers``
      - fixed (R9), and both pass with the new cases (R12)
+   * - H-1
+     - The hand-off constraints of release 1.0 sourced the sign-off tool's
+       helper at its install path for the reference points of the port
+       budgets, so the chip's timer could not read them alone.
+     - medium
+     - Each level's constraints are written for each mode and corner by the
+       timer after it reads the project's constraints on the delivered
+       netlist and parasitics, with every reference resolved, and the
+       read-back times the top from those files and refuses one that sources
+       a file. (Integration notes, Views)
+     - ``make handoff``: the read-back and its bad case
+     - fixed; read back on R13 within 0.2 ps of sign-off's slack; the
+       release run of 1.1 is to come
+   * - H-2
+     - The Levels table of the plan still gave R5's synthesized counts and
+       the first size estimate as the plan.
+     - low
+     - The table gives each level's synthesized and placed cells of the
+       latest layout and the block's measured size against the requirements'
+       estimate, which is missed. (Levels)
+     - the plan and the README's open items
+     - fixed (R13)

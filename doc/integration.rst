@@ -12,6 +12,12 @@ ports and their behaviour are given in the interface specification, and the
 figures below marked (|run|, commit |commit|) come from the signed-off run
 that the hand-off views were made from.
 
+This note already describes release 1.1, which is not yet signed off: its
+channel budgets count from the partitions' registers, and its constraints
+are handed off as plain SDC. Figures of 1.1's layout name run R13 (commit
+1648b21), from which that release is to be built; the signed-off run of 1.1
+will replace them.
+
 Views
 -----
 
@@ -26,7 +32,7 @@ Layout                        GDS with the partitions merged          GDS
 Abstract                      LEF, obstructions fitted to the L       LEF the top was built with
 Netlist                       with and without fill and taps          with and without fill and taps
 Parasitics                    SPEF for SS, TT and FF                  SPEF for SS, TT and FF
-Constraints                   ``func`` and ``shift``                  ``func`` and ``shift``
+Constraints                   each mode at SS, TT and FF, plain SDC   each mode at SS, TT and FF, plain SDC
 Timing model                                                          Liberty, each mode at SS, TT and FF
 ============================  ======================================  =====================================
 
@@ -44,12 +50,23 @@ Timing model                                                          Liberty, e
   mode and corner (``wfe_chan_func_SS``), and its cell is ``wfe_chan``.
 - The netlists with fill and taps carry supply pins, for LVS. The others
   leave both out.
-- The constraints source the sign-off helper (``/opt/signoff/sdc.tcl``) for
-  the reference points of the port budgets, so the chip's timer must find it
-  at that path.
+- The constraints of each level stand alone: one file for each mode and
+  corner (``func_SS.sdc`` and so on), which the timer wrote after it read
+  the project's constraints on the delivered netlist and parasitics. Every
+  reference point of the port budgets is resolved in it, as a register's or
+  a partition's clock pin with ``-reference_pin`` and numbers for that
+  corner, so the chip's timer needs no script or helper to read them. The
+  top's channel budgets differ between corners (see Port budgets), so each
+  corner has its own file.
+- The partition's model for the ``shift`` mode is written with one clock on
+  each clock pin, so that each of its checks hangs on the pin that clocks the
+  register behind it. The top gives both pins ``scan_clk``.
 
 The same target times the top again from the delivered files alone, with
-the partition by its delivered model, and compares the worst slack of each
+the partition by its delivered model and each mode and corner by its own
+delivered constraints, refuses constraints that would need the helper (a
+copy of the project's own file is refused as the target's bad case), and
+compares the worst slack of each
 mode with the sign-off figures of the same layout. It also loads every GDS
 and LEF, and checks that no shape of the top reaches into the notch. Any
 error, or a slack difference over 10 ps, fails it. On the |run| layouts
@@ -159,7 +176,7 @@ Clock         Period      Source                      Arrival at the block's pin
 ============  ==========  ==========================  ================================================
 ``core_clk``  1.0 ns      chip PLL                    balanced to the block's insertion delay (below)
 ``cfg_clk``   2.0 ns      ``core_clk`` / 2 outside    rising edges aligned with ``core_clk``'s
-``ch_clkN``   1.25 ns     PHY of channel N            edge against which the channel's data is timed
+``ch_clkN``   1.25 ns     PHY of channel N            balanced to the partition's insertion delay (below)
 ``scan_clk``  10 ns       tester                      any, ``shift`` mode only
 ============  ==========  ==========================  ================================================
 
@@ -193,10 +210,31 @@ FF         241 ps        238 ps        462 ps
   pin no more than 13 ps after ``core_clk`` and no more than 10 ps before
   it.
 - Each ``ch_clkN`` comes from the PHY of its channel's controller and is
-  asynchronous to ``core_clk`` and to the other channels. The top has no
-  register on it, so the channel budgets count from the ``ch_clkN`` pin edge
-  (see Port budgets). The chip needs no balancing on these clocks, only the
-  PHY's data timed to the clock at the block's pins.
+  asynchronous to ``core_clk`` and to the other channels. Its registers all
+  stand inside partition ``N``, and the channel budgets count from their mean
+  arrival, as the stream budgets do for ``core_clk`` (see Port budgets). The
+  chip balances ``ch_clkN`` as it does ``core_clk``: its tree must take the
+  block's insertion from the ``ch_clkN`` pin to the partition's registers as
+  the sink latency of the pin, so that the edge which launches the PHY's
+  data reaches the PHY's registers when the block's edge reaches its own.
+  The insertion is the arrival at the partition's clock pin, through the
+  top's scan mux and pin driver, plus the partition's own tree:
+
+  ======  =========================  =============  =================
+  Corner  Pin to ``u_chanN/ch_clk``  Partition      Pin to registers
+  ======  =========================  =============  =================
+  SS      65.7 to 66.2 ps            86.5 ps        152.2 to 152.7 ps
+  TT      47.3 to 47.7 ps            65.0 ps        112.3 to 112.7 ps
+  FF      36.7 to 36.9 ps            53.3 ps        90.0 to 90.2 ps
+  ======  =========================  =============  =================
+
+  (Release 1.1's layout, R13, commit 1648b21, over the eight channels, from
+  the hand-off's constraint sessions.) A chip whose PHY is clocked
+  from the same source without that balance must take the difference out
+  of the PHY's own budget: data launched at the PHY's clock edge then reaches
+  the block that much earlier than the budgets assume, which costs the
+  block's hold, and is sampled that much later, which the PHY's setup must
+  absorb.
 - ``scan_clk`` reaches every register through the scan clock muxes when
   ``scan_mode`` is 1. The scan budgets count from its mean arrival at the
   registers, as given above.
@@ -205,31 +243,40 @@ Port budgets
 ------------
 
 Every budget is met with the port driven by a BUFx4_ASAP7_75t_L and loaded
-with 4 fF, and every minimum delay is 0 ps. The constraints take the
-reference point from the sign-off helper's ``at_mean_arrival``, which names the
-register whose clock arrival is nearest the mean over the clock's registers
-at every corner. Before the tree is built it gives the clock's pin edge.
+with 4 fF, and every minimum delay is 0 ps. Each budget counts from the mean
+arrival of the port's clock at the registers behind the port. The project's
+constraints take that point from the sign-off helper's ``at_mean_arrival``,
+which names the register whose clock arrival is nearest the mean over the
+clock's registers at every corner; where the registers stand inside a
+partition, they count from the partition's clock pin plus the partition's
+own mean arrival past it. The delivered constraints carry both resolved.
+Before the tree is built the budgets count from the clock's edge.
 
-====================  ============  ==========  ===========  ============================================
-Ports                 Clock         Input (ps)  Output (ps)  Counted from, at the top
-====================  ============  ==========  ===========  ============================================
-``pcN_rsp_*``         ``ch_clkN``   560                      ``ch_clkN`` pin edge
-``pcN_req_*``         ``ch_clkN``   560         550          ``ch_clkN`` pin edge
+====================  ============  ==========  ===========  =============================================
+Ports                 Clock         Input (ps)  Output (ps)  Counted from
+====================  ============  ==========  ===========  =============================================
+``pcN_rsp_*``         ``ch_clkN``   560                      mean ``ch_clkN`` arrival at partition N's
+                                                             registers
+``pcN_req_*``         ``ch_clkN``   560         550          the same
 ``act_*``, ``res_*``  ``core_clk``  500         500          mean ``core_clk`` arrival at port registers
 ``axil_*``            ``cfg_clk``   800         800          mean ``cfg_clk`` arrival at port registers
-scan ports (shift)    ``scan_clk``  4,000       4,000        mean ``scan_clk`` arrival at registers
+channel N and scan    ``scan_clk``  4,000       4,000        mean ``scan_clk`` arrival at partition N's
+chain 2N (shift)                                             channel registers
+other ports (shift)   ``scan_clk``  4,000       4,000        mean ``scan_clk`` arrival at the top's
+                                                             registers
 resets                own clock     0                        pin edge, 800 ps to each synchronizer
-====================  ============  ==========  ===========  ============================================
+====================  ============  ==========  ===========  =============================================
 
 The request input is ``pcN_req_ready``.
 
-Inside the partition the channel ports count from the mean ``ch_clk``
-arrival at the partition's own port registers, and its core-side ports
-(450 ps) from the mean ``core_clk`` arrival there. The difference between the
-two levels on the channel side is the partition's channel clock insertion
-(about 160 ps at SS through the scan mux and the partition's tree). Flat
-timing of both levels counts from the partition's registers, and so does the
-chip when it times the channel interface through the delivered views.
+In the delivered top constraints a channel input reads, for example at SS,
+``set_input_delay 646.5 -max`` and ``86.5 -min`` against
+``-reference_pin u_chan0/ch_clk``, and a request output ``463.5 -max`` and
+``-86.5 -min``: the budgets of 560, 0, 550 and 0 ps moved by the
+partition's own 86.5 ps past its pin. Inside the partition the channel
+ports count from the same mean ``ch_clk`` arrival, and its core-side ports
+(450 ps) from the mean ``core_clk`` arrival there, so both levels and flat
+timing count the channel budgets from one point.
 
 Resets
 ------
@@ -295,47 +342,69 @@ Chains        Clock         Registers per chain  Output
 Delay cells on the top's inputs
 -------------------------------
 
-The top carries many hold and delay cells (HB*) on its inputs, nearly all on
-the response inputs. The top's channel budgets count from the ``ch_clkN`` pin
-edge, because the top has no register on ``ch_clkN``, while the partition's
-registers take that edge about 160 ps later at SS. A response bit with the
-0 ps minimum input delay then needs that much delay before the partition's
-register to meet hold, and the repair adds it as HB cells in front of the
-partition pin. Flat timing, which counts from the partition's registers,
-would not ask for them. The cells are real in the netlist and the GDS, and
+The top carries hold and delay cells (HB*) on its inputs, most of them on the
+response inputs. In release 1.0 the top's channel budgets counted from the
+``ch_clkN`` pin edge, while the partition's registers take that edge about
+150 ps later at SS, so each response bit needed that much delay in front of
+the partition pin. Since 1.1 the budgets count from the partition's
+registers, and the functional mode needs none. What remains is set by the
+``shift`` mode at FF: there the partition's clock pin, from which the channel
+ports count in that mode too, sits at the end of some 400 ps of scan clock
+path, whose early and late arrivals the 5% derates put some 50 ps apart, so
+a response input with its 0 ps minimum delay needs about 25 ps more than
+its wire and port buffer. The cells are real in the netlist and the GDS, and
 the chip must keep them.
 
-===================  ======  ===========  ========  ========  ============
-Inputs               Ports   With cells   HB cells  um2       Leakage (uW)
-===================  ======  ===========  ========  ========  ============
-``pcN_rsp_*``        2,112   2,112        6,622     558.0     2.742
-``pcN_req_ready``    8       8            25        2.1       0.010
-``act_*``            257     44           54        3.2       0.188
-``res_ready``        1       1            3         0.3       0.001
-``axil_*``           65      22           30        1.8       0.029
-``scan_*``           21      11           36        2.2       0.068
-clocks and resets    20      9            11        0.6       0.019
-All inputs           2,484   2,207        6,781     568.2     3.059
-Whole top                                 9,843     755.7     7.031
-===================  ======  ===========  ========  ========  ============
+===================  ======  ==============  ===============  ===============  ===============
+Inputs               Ports   With cells      HB cells         um2              Leakage (uW)
+                             1.0 / 1.1       1.0 / 1.1        1.0 / 1.1        1.0 / 1.1
+===================  ======  ==============  ===============  ===============  ===============
+``pcN_rsp_*``        2,112   2,112 / 2,112   6,622 / 4,238    558.0 / 306.4    2.742 / 1.859
+``pcN_req_ready``    8       8 / 8           25 / 8           2.1 / 0.6        0.010 / 0.003
+``act_*``            257     44 / 45         54 / 52          3.2 / 3.0        0.188 / 0.173
+``res_ready``        1       1 / 1           3 / 3            0.3 / 0.3        0.001 / 0.001
+``axil_*``           65      22 / 19         30 / 25          1.8 / 1.5        0.029 / 0.022
+``scan_*``           21      11 / 10         36 / 54          2.2 / 3.2        0.068 / 0.215
+clocks and resets    20      9 / 9           11 / 10          0.6 / 0.6        0.019 / 0.014
+All inputs           2,484   2,207 / 2,204   6,781 / 4,390    568.2 / 315.6    3.059 / 2.288
+Whole top                                    9,843 / 7,384    755.7 / 498.5    7.031 / 5.973
+===================  ======  ==============  ===============  ===============  ===============
 
-(|run|, commit |commit|. Area and leakage from the kit's TT Liberty, leakage
-as the mean over input states.)
+(1.0: R12, commit ae459d4; 1.1: R13, commit 1648b21. Area and leakage
+from the kit's TT Liberty, leakage as the mean over input states.)
 
-The response paths keep ample setup slack with these cells. In ``func``
-mode the worst response input path has 413.0 ps of setup slack at SS, of
-which its four HB cells take 201.3 ps, and the response inputs keep 43.6 ps
-of hold slack at FF (|run|, commit |commit|, timed from the delivered
-views).
+Each response input's first HB cell is its port buffer, placed before any
+repair, so the repair's own cells on those inputs fell from 4,510 to 2,126.
+Timed from the delivered views, the response inputs keep 427.0 ps of setup
+slack at SS and 56.4 ps of hold slack at FF in ``func`` mode, and
+``pcN_req_ready`` keeps 169.7 ps of setup slack at SS (R13). Timed flat,
+with the partition's own input path to the register that uses it, the
+tightest ``pcN_req_ready`` keeps +132.2 ps, against +2.3 ps in 1.0. The
+partition itself puts three HB cells (about 230 ps at SS) in front of its
+request address and tag registers, on the path that ``req_ready`` selects:
+they hold the ``shift``-mode crossing from its request FIFO, whose two
+halves take ``scan_clk`` through different pins, at the 120 ps that the
+partition's constraints keep there. They are the partition's and stay.
 
-``pcN_req_ready`` is the exception. It acts in the cycle it is sampled.
-Timed from the delivered views, its worst input keeps 125.2 ps of setup
-slack at SS with three HB cells (206.8 ps) at the top; timed flat, with the
-partition's own input path to the register that uses it, the tightest
-(``pc3_req_ready``) keeps +2.3 ps (|run|, commit |commit|). Counting the
-top's channel budgets from the partition's channel clock arrival would
-remove the top's cells. That change needs a new layout of the top and is
-open.
+Changes for the chip from 1.0 to 1.1
+------------------------------------
+
+- The channel budgets count from the mean ``ch_clkN`` arrival at the
+  partition's registers, no longer from the pin edge. The chip must balance
+  ``ch_clkN`` to the block's insertion (table under Clocks), as it does
+  ``core_clk``, or take the difference out of the PHY's budget. Without that
+  balance, response data that changes at the PHY's clock edge breaks the
+  block's hold by up to the insertion, since the block no longer pads its
+  inputs for it.
+- Each level's constraints are delivered as plain SDC, one file for each
+  mode and corner, with every reference point resolved; the sign-off helper
+  is no longer needed to read them.
+- The partition's ``shift``-mode models hang each check on the pin that
+  clocks its register.
+- The top's layout is new: 2,459 fewer HB cells, 33,592 placed cells at the
+  top against 35,980, and 0.42 mW less TT workload power in the top's own
+  cells (16.59 against 17.01 mW; R13).
+  The outline, pins, power grid and partition layout are unchanged.
 
 Estimates
 ---------

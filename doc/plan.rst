@@ -19,32 +19,43 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 18 14 36
+   :widths: 18 10 16 12 12 32
 
    * - Level
      - Module
      - Instances
      - Synthesized cells
+     - Placed cells
      - Macros
    * - Partition (hardened)
      - ``wfe_chan``
      - ``u_chan0`` to ``u_chan7``
-     - 13,060 (R5)
+     - 12,986
+     - 16,292
      - 4 x fakeregfile_128x64 (reorder memory), 1 x fakeram7_64x256
        (activation memory)
    * - Top
      - ``wfe``
      - one
-     - 12,580 (R5)
+     - 15,055
+     - 33,592
      - 2 x fakeram7_256x34 (merge banks)
 
-The block holds 42 macros (8 x 5 + 2) and about 117,000 synthesized cells
-(8 x 13,060 + 12,580). We first planned it at 206,000 cells
-(8 x 24,000 + 14,000). The partition holds only what its function needs, and
-even at the top of the accepted ``LANES`` range it comes to little more than
-half of the 24,000 first estimated (see Dot product). We corrected the planned
-size to the measured one and add no logic to reach a size. The partition is
-placed eight times with no parameter override.
+Cell counts are sign-off's, from run R13: synthesized
+cells without buffers and ties, and placed cells without fill and taps.
+
+The block holds 42 macros (8 x 5 + 2) and 163,928 placed cells
+(8 x 16,292 + 33,592), 118,943 before placement (8 x 12,986 + 15,055). The
+requirements estimate it at about 206,000 placed cells, 24,000 a partition
+and 14,000 at the top. The partition holds only what its function needs,
+and even at ``LANES`` = 32, the top of the accepted range and the only value
+that meets the throughput target, it comes to 16,292 placed cells, about
+two thirds of the 24,000 estimated (see Dot product). The top comes to more
+than its estimate, because its placement and repair add buffers to about
+twice its synthesized count along the 992 um strip. We plan the block at its
+measured size, about 164,000 placed cells, and add no logic to reach the
+estimate: the estimate is missed by about a fifth. The partition is placed
+eight times with no parameter override.
 
 Clocks and modes
 ----------------
@@ -1190,6 +1201,83 @@ the 300 ps trunk budget covers. ``ch_clkN`` enters its partition a few microns
 from its pin, through its scan mux.
 
 SLVT cells are held to 32% of the cells at each level. LVT is unrestricted.
+
+Channel reference
+~~~~~~~~~~~~~~~~~
+
+The channel budgets count, like every port budget, from the mean arrival of
+the port's clock at the registers behind the port. Every register on
+``ch_clkN`` stands inside partition ``N``; the top has none. The reference
+point is therefore the same at both levels:
+
+.. code-block:: text
+
+   reference(corner) = pin arrival(N, corner) + partition arrival(corner)
+
+where the pin arrival is the arrival of ``ch_clkN`` at ``u_chanN/ch_clk``
+through the top's scan mux and pin driver, and the
+partition arrival is the partition's own mean arrival past its ``ch_clk`` pin
+at its registers, both at the same corner. The three places that time these ports get
+it as follows.
+
+- Flat timing (``check-flat``) reads both netlists, so the constraints'
+  helper finds every ``ch_clkN`` register in partition ``N`` and picks the one
+  nearest their mean arrival: the reference, measured directly.
+- The partition's own constraints count its channel ports from the same
+  helper on its own netlist, so the partition arrival is the partition's
+  reference with its pin taken as time zero.
+- The top sees the partition as a timing model, in which the helper finds no
+  register. Once the tree is built, its constraints give each channel port
+  ``-reference_pin u_chanN/ch_clk``, which follows the pin arrival at every
+  corner, and add the partition arrival A to each delay: 560 + A ps and A ps
+  on the inputs, 550 - A ps and -A ps on the outputs. The flow and sign-off read the same
+  constraints.
+
+The partition arrival comes from the partition's build, not from a typed number.
+The session that writes each corner's timing view also writes, beside it,
+the helper's mean arrival past each clock pin (``wfe_chan_SS.arrivals`` and
+so on), and the top's constraints read the file beside whichever partition
+view the session has loaded. Sign-off times one corner in each session, and
+the flow times each mode at each corner as a mode of its own
+(``func_slow``, ``func_fast``, ``shift_slow``, ``shift_fast``), so every
+check gets its own corner's value. A session that loads several corners into
+one mode takes, for each check, the bound that is pessimistic for it: the
+slow corner's arrival for input maximums and output minimums, the fast
+corner's for input minimums and output maximums. (For outputs the two are
+the other way round from inputs, because a later reference gives an output
+more time.) Before the tree, with ideal clocks, the budgets count from the
+clock edge, as the helper does.
+
+In ``shift`` mode ``scan_clk`` reaches partition ``N``'s channel registers
+through the same pin, so the ports of channel ``N`` and of its channel-side
+scan chain count from the pin arrival plus the partition arrival as well,
+with ``scan_clk`` as the clock. Every other port counts from the helper's
+mean over the top's own registers. In flat timing the helper's mean over
+every ``scan_clk`` register, nearly all of them in the partitions, stands
+for all ports. A second layout (R13b, see its record) counted the channel
+ports in this mode from the top's own mean instead: the top then needed
+fewer hold cells, but flat timing missed hold on the response inputs by
+8.0 ps at SS, because the flat reference follows the partitions' registers
+and the top's own mean does not.
+
+The pin of a partition sits at the end of a long ``scan_clk`` path: the scan
+tree, the delay chain that brings the channel pin to the core pin in this
+mode, the scan mux and the pin driver, about 400 ps at FF. The 5% derates
+put its early and late arrivals some 50 ps apart, and the timer gives no
+common-path credit between a reference pin and the clock of the register
+that captures, so a response input with its 0 ps minimum delay meets hold at
+FF in ``shift`` mode only with some 25 ps more than its wire and port
+buffer. These hold cells, about one on each response input, are what the
+channel ports still carry at the top; the functional mode needs none.
+
+``check-flat`` compares the two forms on every layout it times: for each
+channel, the flat mean arrival against the arrival at the pin driver's
+output plus the partition arrival. On the R13 layouts they differ by 5.2 ps at SS
+(156.9 ps flat, 65.2 + 86.5 ps at the top) and 2.6 ps at FF (91.9 ps flat,
+36.0 + 53.3 ps), the same for all eight channels. The partition's figure is
+taken with a sharp clock edge at its pin, while the top's driver gives the
+pin a slew of about 20 ps, which delays the partition's first clock buffer a
+little. The check fails above 10 ps.
 
 Test
 ----

@@ -261,3 +261,23 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.5%
      - layouts rebuilt from ae459d4 in a clean worktree, figures equal to R12's; wfe_chan 29 passed, wfe 31 passed, record judged (ae459d4)
+   * - R13
+     - wfe
+     - routed, partial sign-off (slack, electrical, power, IR, constraints)
+     - func SS +23.7
+     - 0
+     - +8.4 (shift FF)
+     - 0
+     - n/a
+     - n/a
+     - channel budgets from the partition's registers in both modes; 4,238 HB cells on the response inputs, 7,384 top-wide (1.0: 9,843), 33,592 placed cells; flat req_ready +132.2; sdc's channel items pending as tool rows (1648b21)
+   * - R13b
+     - wfe
+     - routed; flat timing fails
+     - func SS +22.0 (flow)
+     - 0
+     - flat -8.0 (shift SS)
+     - 0
+     - n/a
+     - n/a
+     - the same in the functional mode only; 3,925 HB cells on the response inputs, 33,307 placed cells; rejected (ab47c1c)

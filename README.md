@@ -15,7 +15,7 @@ partitions' retiming stages, the merge banks and stream logic in the short
 leg at the west, and the notch for the network router cut out of the
 north-east. `runs/wfe_chan_layout.png` shows one routed partition.
 
-**The block is signed off, and this is release 1.0.** Run R12 is one
+**The block is signed off, and the release is 1.0.** Run R12 is one
 `make signoff` from a clean checkout of commit ae459d4 with an empty build
 folder: both levels from their sources to GDS, the top's ECO stage included,
 both whole sign-off runs in the `func` and `shift` modes at SS, TT and FF, and
@@ -24,10 +24,28 @@ every own check passes, and `signoff/pending` is empty. Sign-off's release
 bars (`signoff run --release`) then passed at both levels on the same
 layouts rebuilt from ae459d4 (run R12r: `SIGNOFF PASS wfe_chan: 29 passed`,
 `SIGNOFF PASS wfe: 31 passed`, every figure equal to R12's). The RTL and the
-outline are frozen. Release 1.0 is commit ae459d4; the commits after it
-add run records, documents and the own equivalence proof of the routed
-partition to `make signoff`, and change no design, constraint or layout
-file.
+outline are frozen. Release 1.0 is commit ae459d4, and the table below gives
+its figures.
+
+**Release 1.1 is in preparation and not yet signed off.** It counts the
+top's channel budgets from the partitions' channel registers instead of the
+`ch_clkN` pin edge, which removes the functional-mode hold cells that the
+pin edge put on the channel inputs, and it hands off constraints that stand
+alone. Its layout
+was built and judged in runs R13 and R13b (`runs/r13_channel_reference.rst`),
+and R13's constraints stand; the clean `make signoff` that releases it has
+not been run yet. What R13 measured:
+
+| Figure | 1.0 (R12, ae459d4) | R13 (1648b21) |
+|---|---|---|
+| HB cells on the response inputs, TT | 6,622, 558.0 um2, 2.742 uW | 4,238, 306.4 um2, 1.859 uW |
+| of which added by hold repair (the rest are the port buffers) | 4,510 | 2,126 |
+| HB cells in the whole top | 9,843, 755.7 um2, 7.031 uW | 7,384, 498.5 um2, 5.973 uW |
+| Placed cells, top and block | 35,980 and 166,316 | 33,592 and 163,928 |
+| Flat setup on `pcN_req_ready` (func SS) | +2.3 ps | +132.2 ps |
+| Flat timing, worst setup and hold | +2.3 ps, +9.3 ps | +8.5 ps, +10.1 ps |
+| Top with the partition's views (sign-off's slack check) | +24.9 ps setup, +5.7 ps hold | +23.7 ps setup, +8.4 ps hold |
+| TT workload power of the top's own cells (estimate) | 17.01 mW (367 mW for the block) | 16.59 mW (the block's figure awaits the release run) |
 
 ## Targets and results
 
@@ -85,10 +103,10 @@ from Debian.
 | `make bench` | every testbench run in the simulator |
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
-| `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure |
+| `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure; `check-flat` also compares the top's channel reference with the flat mean arrival, and `check-flat-reference-case` is its bad case |
 | `make chan-equiv-final` | the equivalence proof of the routed partition netlist against its RTL, and its bad case |
 | `make check-mutants`, `make bench-probes` | the own tests of the mutants that the ports cannot show, and the landing-to-use timing of every beat |
-| `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, with a manifest and their read-back |
+| `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, plain SDC for each mode and corner, a manifest, and their read-back with its bad case |
 
 ## Layout of the repository
 
@@ -103,12 +121,29 @@ from Debian.
 
 ## Open items
 
-- `pcN_req_ready` keeps only +2.3 ps of setup in flat timing (func SS, R12).
-  The top's channel budgets count from the `ch_clkN` pin edge, since the top
-  has no register on that clock, so its hold repair puts 178 ps of delay
-  cells on that input. Counting them from the partition's channel clock
-  arrival would remove the cells; that needs a new top layout and is not in
-  this release.
+- Release 1.1 awaits its clean `make signoff` and its `signoff run
+  --release` runs; until then the signed-off release is 1.0, in which
+  `pcN_req_ready` keeps only +2.3 ps of setup in flat timing (func SS, R12).
+  The R13 layout of the 1.1 constraints keeps +132.2 ps there.
+- The response inputs still carry 2,126 hold cells from the repair in R13,
+  about one for each input. They are set by the `shift` mode at FF, where
+  the channel ports count from the partition pin at the end of some 400 ps
+  of scan clock path, whose early and late arrivals the 5% derates put some
+  50 ps apart, with no common-path credit between a reference pin and the
+  capturing clock (Timing plan, Channel reference). Counting that mode from
+  the top's own registers (R13b) saved 313 of them but failed flat timing.
+  Moving the channel pins' scan clock balance a little earlier would trade
+  part of the need against the 120 ps margin of the partition's shift
+  crossings; it has not been tried.
+- Sign-off's port-budget check reads the top's channel ports against the
+  partition's clock pin, without the partition's own mean arrival past that
+  pin (86.5 ps at SS), so it reports the 1.1 budgets, which count from the
+  partition's registers, as 86.5 ps off (R13). Its two items stand in
+  `signoff/pending` as `tool:` rows, and `check-flat` stands in for them: it
+  times those ports flat from the registers themselves and fails when the
+  top's reference lies over 10 ps from their mean (+5.2 ps SS, +2.6 ps FF on
+  R13). With these rows open, a 1.1 sign-off of the top can end
+  `SIGNOFF OPEN` rather than `SIGNOFF PASS`.
 - Two top mutants in sign-off's draw survive it, JOB_CYCLES saturation
   (2^32 cycles) and a reset synchronizer's first stage without reset.
   Sign-off's mutated netlist has no internal names, so only
@@ -125,12 +160,16 @@ from Debian.
 - The bench takes about 12 minutes to compile with optimization, most of it
   in one C++ function made from the bench's main process; the CI command on
   a clean clone of ae459d4 took 21 minutes.
-- The block is about 119,000 synthesized and 166,316 placed cells against the
-  plan's 206,000: 32 lanes is the top of the accepted range, and the design
-  is not padded. The locked sign-off settings plan 48,000 cells for the
-  partition and 28,000 for the top, twice the 24,000 and 14,000 of the
-  requirements. Both levels' synthesized counts lie below either plan, so
-  nothing fails under that difference, and sign-off refuses a pending row
-  with nothing failing under it; it is listed here instead.
+- The block misses the requirements' size estimate. It is 118,943
+  synthesized and 163,928 placed cells (R13; 166,316 in 1.0) against an
+  estimate of about 206,000 placed cells, 24,000 for each partition and
+  14,000 for the top. The partition holds only what its function needs:
+  at 32 lanes, the top of the accepted range and the only value that meets
+  the throughput target, it places 16,292 cells, and the design is not
+  padded to reach the estimate. The locked sign-off settings plan 48,000
+  cells for the partition and 28,000 for the top, twice the 24,000 and 14,000
+  of the requirements; both levels' synthesized counts lie below either
+  plan, so nothing fails under that difference, and sign-off refuses a
+  pending row with nothing failing under it, so it is listed here instead.
 - Paths through the SRAM macros, the IR drop and the power rest on the
   macros' typical-only views and per-macro power estimates.
