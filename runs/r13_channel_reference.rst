@@ -22,8 +22,8 @@ and then routed. R13 was built twice, the second time after R13b, and came
 out the same (same SHA-256 of the top's ``final.v``).
 
 ``runs/r13_wfe_layout.png`` is R13's routed top, drawn as 1.0's
-``runs/wfe_layout.png``: the same floorplan, with the hold cells along the
-partitions' south edge thinned out.
+``runs/wfe_layout.png``: the same floorplan and placement; the hold cells,
+fewer now, are too small to tell apart at this scale.
 
 The change
 ----------
