@@ -175,6 +175,32 @@ two references, stands in for them. The shift items of that run and its
 path) came from an audit session that read ``shift.sdc`` while R13b's
 version was checked out, against line numbers of R13's. R13c repeats the constraint checks with the files unchanged.
 
+Own checks on R13
+-----------------
+
+Run one by one on R13's layouts before the release run (``check-clocks``
+named the final DEFs, since a rebuilt placement was newer):
+
+=============  ==============================================================  ======
+Check          Figure                                                          Result
+=============  ==============================================================  ======
+check-flat     setup +8.5 ps (func SS), hold +10.1 ps (func and shift FF);     pass
+               reference within +5.2 ps (SS) and +2.6 ps (FF); its bad case
+               fails as it must
+check-clocks   core_clk 417.8 to 455.7 ps across both levels, skew 37.9 ps     pass
+               (SS); ch_clkN 181.8 to 202.8 ps, skew 20.4 ps
+check-gray     32 pointers, worst 434.6 ps and skew 30.1 ps (SS), 220.6 ps     pass
+               and 14.0 ps (FF), as in R12
+check-vt       SLVT 5.7% of the partition's 16,292 cells and 13.7% of the      pass
+               top's 33,592
+check-scan     18 chains, 29,872 flops on the final netlists; the bad copy     pass
+               fails
+floorplan      the top's placement follows its floorplan rules                 pass
+=============  ==============================================================  ======
+
+``.ci/run`` on a clean clone of commit 68734db with an empty HOME passed in
+21 minutes.
+
 The reference, both ways
 ------------------------
 
