@@ -143,37 +143,52 @@ on a packer scan path, as in 1.0.
 Sign-off
 --------
 
-``signoff run --only`` on R13's top, with the partition's R12 views (R13a,
-the constraint checks run as R13c):
+Three ``signoff run --only`` runs on R13's top, with the partition's views
+(identical to R12's): R13a (slack, electrical, power, IR), R13c (the
+constraint checks, clocks and crossings) and R13d (the layout checks).
+Excerpts are in ``runs/excerpts/r13_wfe_signoff_partial.txt``.
 
 .. code-block:: text
 
-   PASS  power        13 of 13 items passed
-   PASS  electrical   13 of 13 items passed
-   PASS  slack        42 of 42 items passed
-   PASS  constrained  19 of 19 items passed
-   FAIL  sdc          28 of 32 items passed
-         fail input_delay/func: pc0_req_ready, pc0_rsp_data[0], pc0_rsp_data[100] and 2117 more:
+   PASS  power        13 of 13 items passed            (R13a)
+   PASS  electrical   13 of 13 items passed            (R13a)
+   PASS  slack        42 of 42 items passed            (R13a)
+   PASS  ir           2 of 2 items passed              (R13a)
+   PASS  crossings    8 of 8 items passed              (R13c)
+   PASS  clocks       13 of 13 items passed            (R13c)
+   PASS  exceptions   3 of 3 items passed              (R13c)
+   PASS  constrained  19 of 19 items passed            (R13c)
+   OPEN  sdc          28 of 32 items passed            (R13c)
+         fail input_delay/func: pc0_req_ready, pc0_rsp_data[0], ... and 2117 more:
            [0.0865, 0.6465] ns against the mean clock arrival at SS (min at most 0, max at least 0.56)
-         fail output_delay/func: pc0_req_addr[0], pc0_req_addr[10], pc0_req_addr[11] and 285 more:
+         fail output_delay/func: pc0_req_addr[0], ... and 285 more:
            [-0.0865, 0.4635] ns against the mean clock arrival at SS (min at most 0, max at least 0.55)
+         fail input_delay/shift: pc0_req_ready, pc0_rsp_data[0], ... and 263 more:
+           [-0.02408, 3.976] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+         fail output_delay/shift: pc0_req_addr[0], ... and 34 more:
+           [0.02408, 4.024] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+   PASS  placement, grid, lvs, macros, routing, drc   (R13d)
+   N/A   antenna                                      (R13d)
 
-The power and IR runs here had no partition sign-off run beside them, so
-they leave out the partitions' power: 18.99 mW and 0.50% drop are the top's
-cells and macros alone, not comparable with 1.0's 367 mW and 1.73%. The
-instance power of the top's own cells, 16.59 mW against R12's 17.01 mW, is
-comparable.
+At the top a partition is a timing model, and sign-off's port-budget check
+cannot see the partition's registers that the channel ports talk to. In func
+mode it reads those ports against the partition's clock pin, without the
+partition's own 86.5 ps past the pin, which the model carries only as its
+clock tree path; in shift mode it reads them against the mean over the
+top's own ``scan_clk`` registers, 24 ps later at SS than the partition's
+channel registers. Counting from the top's own registers in that mode is
+what R13b did, and flat timing failed. The four items stand in
+``signoff/pending`` under two rows whose reasons begin ``tool:``, and
+``check-flat``, which times these ports flat from the registers themselves
+and compares the two references, stands in for them. The first constraint
+run (in R13a) also failed ``exceptions``: its shift audit read ``shift.sdc``
+while R13b's version was checked out, against line numbers of R13's. R13c,
+with the files unchanged, passed it.
 
-Sign-off reads the channel ports against the partition's clock pin and does
-not add the partition's own 86.5 ps past the pin, which the partition's model
-carries only as its clock tree path; so the budgets counted from the
-partition's registers read 86.5 ps off. Both items stand in
-``signoff/pending`` with reasons that begin ``tool:``, and ``check-flat``,
-which times these ports flat from the registers themselves and compares the
-two references, stands in for them. The shift items of that run and its
-``exceptions`` failure (six reset exceptions of ``shift.sdc`` matching no
-path) came from an audit session that read ``shift.sdc`` while R13b's
-version was checked out, against line numbers of R13's. R13c repeats the constraint checks with the files unchanged.
+The power and IR runs had no partition sign-off run beside them, so they
+leave out the partitions' power: 18.99 mW and 0.50% drop are the top's cells
+and macros alone, not comparable with 1.0's 367 mW and 1.73%. The instance
+power of the top's own cells, 16.59 mW against R12's 17.01 mW, is comparable.
 
 Own checks on R13
 -----------------
@@ -263,6 +278,13 @@ Not run
 -------
 
 - The whole ``make signoff`` of release 1.1 (about four hours with 8
-  workers) and its ``signoff run --release`` runs.
+  workers) and its ``signoff run --release`` runs. On R13's top, sign-off's
+  checks of the RTL, bench, netlists and their proofs (design, bench,
+  coverage, mutants, gatesim, size, equiv, rtl, structure, frozen), and
+  corners, parasitics, levels, goals, faults and record, were not run; the
+  RTL is 1.0's, and the top's netlist changed only by the repair's cells.
 - A whole sign-off run of R13b, which was stopped once its flat timing
   failed.
+- A third attempt at the hold cells that ``shift`` mode still asks of the
+  response inputs, such as bringing the channel pins' scan clock a little
+  earlier against the 120 ps margin of the partition's shift crossings.

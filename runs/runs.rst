@@ -263,7 +263,7 @@ estimates. A record follows for each run that decided something.
      - layouts rebuilt from ae459d4 in a clean worktree, figures equal to R12's; wfe_chan 29 passed, wfe 31 passed, record judged (ae459d4)
    * - R13
      - wfe
-     - routed, partial sign-off (slack, electrical, power, IR, constraints)
+     - routed; sign-off in parts (R13a, R13c, R13d): only sdc's channel items open
      - func SS +23.7
      - 0
      - +8.4 (shift FF)

@@ -135,15 +135,17 @@ from Debian.
   Moving the channel pins' scan clock balance a little earlier would trade
   part of the need against the 120 ps margin of the partition's shift
   crossings; it has not been tried.
-- Sign-off's port-budget check reads the top's channel ports against the
-  partition's clock pin, without the partition's own mean arrival past that
-  pin (86.5 ps at SS), so it reports the 1.1 budgets, which count from the
-  partition's registers, as 86.5 ps off (R13). Its two items stand in
-  `signoff/pending` as `tool:` rows, and `check-flat` stands in for them: it
-  times those ports flat from the registers themselves and fails when the
-  top's reference lies over 10 ps from their mean (+5.2 ps SS, +2.6 ps FF on
-  R13). With these rows open, a 1.1 sign-off of the top can end
-  `SIGNOFF OPEN` rather than `SIGNOFF PASS`.
+- Sign-off's port-budget check cannot see the partition registers that the
+  top's channel ports talk to: in `func` mode it reads them against the
+  partition's clock pin, without the partition's own 86.5 ps (SS) past it,
+  and in `shift` mode against the mean over the top's own scan registers,
+  24 ps later at SS. It reports the 1.1 budgets, which count from the
+  partition's registers, that far off (run R13c). Its four items stand in
+  `signoff/pending` under two `tool:` rows, and `check-flat` stands in for
+  them: it times those ports flat from the registers themselves in both
+  modes, and fails when the top's functional reference lies over 10 ps from
+  their mean (+5.2 ps SS, +2.6 ps FF on R13). With these rows open, a 1.1
+  sign-off of the top ends `SIGNOFF OPEN` rather than `SIGNOFF PASS`.
 - Two top mutants in sign-off's draw survive it, JOB_CYCLES saturation
   (2^32 cycles) and a reset synchronizer's first stage without reset.
   Sign-off's mutated netlist has no internal names, so only
