@@ -281,3 +281,23 @@ estimates. A record follows for each run that decided something.
      - n/a
      - n/a
      - the same in the functional mode only; 3,925 HB cells on the response inputs, 33,307 placed cells; rejected (ab47c1c)
+   * - R14
+     - both
+     - clean make signoff: wfe_chan PASS, wfe OPEN (sdc tool rows only)
+     - func SS +23.7 (top), +48.3 (partition)
+     - 0
+     - +8.4 (shift FF), +9.4 (partition FF)
+     - 0
+     - 0
+     - 54.5%
+     - release 1.1: layouts bit for bit R13's; every own check passes; IR 1.49% VDD, 1.73% VSS; 366.59 mW; 7,384 HB cells at the top; hand-off read back within 2.3 ps (57cac0d)
+   * - R14r
+     - both
+     - release runs (--release) on the R14 layouts: wfe_chan PASS, wfe FAIL (sdc tool items; record against 1.0's cell area)
+     - func SS +23.7
+     - 0
+     - +8.4 (shift FF)
+     - 0
+     - 0
+     - 54.5%
+     - same checkout and layouts as R14; wfe_chan 29 passed, wfe 29 passed; the top's record check read 1.0's figures, since R14 had not yet recorded its own (57cac0d)
