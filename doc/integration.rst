@@ -1,22 +1,22 @@
 Integration notes
 =================
 
-.. |run| replace:: R12
-.. |commit| replace:: ae459d4
+.. |run| replace:: R14
+.. |commit| replace:: 57cac0d
 
 The block ``wfe`` is handed to the chip top as one hard macro: an L-shaped
 ASAP7 layout that contains eight copies of the partition ``wfe_chan``, two
 merge banks and the top's own logic, closed at a 1.0 GHz core clock. This note
 gives what the chip needs to place, power, clock, constrain and test it. The
 ports and their behaviour are given in the interface specification, and the
-figures below marked (|run|, commit |commit|) come from the signed-off run
+figures below marked (|run|, commit |commit|) come from the release run
 that the hand-off views were made from.
 
-This note already describes release 1.1, which is not yet signed off: its
-channel budgets count from the partitions' registers, and its constraints
-are handed off as plain SDC. Figures of 1.1's layout name run R13 (commit
-1648b21), from which that release is to be built; the signed-off run of 1.1
-will replace them.
+This note describes release 1.1, run R14 at commit 57cac0d: its channel
+budgets count from the partitions' registers, and its constraints are handed
+off as plain SDC. R14 rebuilt the layout of R13 (commit 1648b21) bit for
+bit, so figures of R13 that the R14 record does not repeat hold for it too.
+What changes for the chip from release 1.0 is listed at the end.
 
 Views
 -----
@@ -71,7 +71,8 @@ mode with the sign-off figures of the same layout. It also loads every GDS
 and LEF, and checks that no shape of the top reaches into the notch. Any
 error, or a slack difference over 10 ps, fails it. On the |run| layouts
 the worst setup and hold slack of both modes at SS and FF read within 0.3 ps
-of sign-off (commit |commit|).
+of sign-off, except hold at ``shift`` SS, 2.3 ps below it (commit
+|commit|).
 
 Outline
 -------
@@ -191,9 +192,9 @@ arrivals, as sign-off's clocks check measured them, were:
 =========  ============  ============  ============
 Corner     ``core_clk``  ``cfg_clk``   ``scan_clk``
 =========  ============  ============  ============
-SS         404 ps        414 ps        752 ps
-TT         300 ps        303 ps        566 ps
-FF         241 ps        238 ps        462 ps
+SS         404 ps        414 ps        750 ps
+TT         300 ps        303 ps        565 ps
+FF         242 ps        238 ps        460 ps
 =========  ============  ============  ============
 
 (|run|, commit |commit|)
@@ -205,9 +206,9 @@ FF         241 ps        238 ps        462 ps
   pins. Any offset there comes out of the slack of those paths, beyond the
   setup uncertainty of 30 ps on ``core_clk`` and 60 ps on ``cfg_clk`` and the
   hold uncertainty of 10 ps. Hold binds: at FF the paths from ``core_clk`` to
-  ``cfg_clk`` keep 13.6 ps and those the other way 10.6 ps (|run|, commit
+  ``cfg_clk`` keep 15.7 ps and those the other way 9.7 ps (|run|, commit
   |commit|, timed from the delivered views), so ``cfg_clk`` must reach its
-  pin no more than 13 ps after ``core_clk`` and no more than 10 ps before
+  pin no more than 15 ps after ``core_clk`` and no more than 9 ps before
   it.
 - Each ``ch_clkN`` comes from the PHY of its channel's controller and is
   asynchronous to ``core_clk`` and to the other channels. Its registers all
@@ -228,7 +229,7 @@ FF         241 ps        238 ps        462 ps
   FF      36.7 to 36.9 ps            53.3 ps        90.0 to 90.2 ps
   ======  =========================  =============  =================
 
-  (Release 1.1's layout, R13, commit 1648b21, over the eight channels, from
+  (|run|, commit |commit|, over the eight channels, from
   the hand-off's constraint sessions.) A chip whose PHY is clocked
   from the same source without that balance must take the difference out
   of the PHY's own budget: data launched at the PHY's clock edge then reaches
@@ -370,7 +371,7 @@ All inputs           2,484   2,207 / 2,204   6,781 / 4,390    568.2 / 315.6    3
 Whole top                                    9,843 / 7,384    755.7 / 498.5    7.031 / 5.973
 ===================  ======  ==============  ===============  ===============  ===============
 
-(1.0: R12, commit ae459d4; 1.1: R13, commit 1648b21. Area and leakage
+(1.0: R12, commit ae459d4; 1.1: |run|, commit |commit|. Area and leakage
 from the kit's TT Liberty, leakage as the mean over input states.)
 
 Each response input's first HB cell is its port buffer, placed before any
@@ -401,9 +402,13 @@ Changes for the chip from 1.0 to 1.1
   is no longer needed to read them.
 - The partition's ``shift``-mode models hang each check on the pin that
   clocks its register.
+- The window for the ``cfg_clk`` pin against ``core_clk`` moves with the
+  new layout: no more than 15 ps after and 9 ps before, against 13 ps and
+  10 ps in 1.0 (hold at FF between the two clocks, read back from the
+  delivered views).
 - The top's layout is new: 2,459 fewer HB cells, 33,592 placed cells at the
   top against 35,980, and 0.42 mW less TT workload power in the top's own
-  cells (16.59 against 17.01 mW; R13).
+  cells (16.59 against 17.01 mW; |run|).
   The outline, pins, power grid and partition layout are unchanged.
 
 Estimates

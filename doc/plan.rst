@@ -41,7 +41,7 @@ Levels
      - 33,592
      - 2 x fakeram7_256x34 (merge banks)
 
-Cell counts are sign-off's, from run R13: synthesized
+Cell counts are sign-off's, from run R14 (release 1.1): synthesized
 cells without buffers and ties, and placed cells without fill and taps.
 
 The block holds 42 macros (8 x 5 + 2) and 163,928 placed cells
@@ -211,7 +211,7 @@ for its odd neighbour, so each parity now has a head and a Gray count of its
 own. Every data and valid port of the partition is registered inside it. The ready input
 ``req_ready`` is the only exception (see Timing budgets).
 
-On the routed hierarchy of the signed-off run (R12, commit ae459d4),
+On the routed hierarchy of the release run (R14, commit 57cac0d),
 ``check-gray`` times all 32 pointers from the source register to the first
 synchronizer stage. The worst delay is 434.6 ps at SS (an even head) and
 220.6 ps at FF (a read pointer), against 800 ps, and the worst bit-to-bit
@@ -913,7 +913,7 @@ estimate at 54.3%, and with a 1.08 um margin on each side the partition is
 buffers (R5). The outline is flatter than the first estimate of 126 x 92 um,
 because the activation SRAM stands beside the register files, not above them.
 
-As routed and signed off (R10, unchanged in R12), the partition holds 16,292
+As routed and signed off (R10, unchanged in R12 and R14), the partition holds 16,292
 cells and 2,680 um2 of macros, and sign-off measures 54.5% utilization, so
 the estimate held to within a point. The outline is frozen at 113.94 x 84.78 um (9,660 um2),
 and with it the die below, 992.088 x 258.12 um (256,078 um2 for the L's
@@ -1272,7 +1272,7 @@ channel ports still carry at the top; the functional mode needs none.
 
 ``check-flat`` compares the two forms on every layout it times: for each
 channel, the flat mean arrival against the arrival at the pin driver's
-output plus the partition arrival. On the R13 layouts they differ by 5.2 ps at SS
+output plus the partition arrival. On the R13 and R14 layouts they differ by 5.2 ps at SS
 (156.9 ps flat, 65.2 + 86.5 ps at the top) and 2.6 ps at FF (91.9 ps flat,
 36.0 + 53.3 ps), the same for all eight channels. The partition's figure is
 taken with a sharp clock edge at its pin, while the top's driver gives the

@@ -1,3 +1,154 @@
+=============
+Release notes
+=============
+
+Release notes, 1.1
+==================
+
+Release 1.1 is an area and power recovery on the top of release 1.0, with
+the RTL, the outline, the partition's layout and the port names unchanged:
+the partition ``wfe_chan`` at 113.94 x 84.78 um placed eight times in the
+top ``wfe``, an L of 992.088 x 258.12 um with 42 SRAM macros, in ASAP7 at a
+1.0 GHz core clock.
+
+Release 1.1 is commit 57cac0d. Run R14 built it with one ``make signoff``
+from a clean checkout and an empty build folder: both levels from their
+sources to GDS, both whole sign-off runs and every own check. The partition
+passed sign-off and every own check passed. The top passed every sign-off
+check but one: sign-off's port-budget check (``sdc``) cannot see the
+partition registers that the channel ports now count from, and its four
+channel items stand open under two ``tool:`` rows in ``signoff/pending``,
+so the top's verdict is ``SIGNOFF OPEN`` (see Open). The figures below are
+R14's, and every one of them was made from that commit.
+
+What changed
+------------
+
+- The top's channel budgets (560 ps in, 550 ps out, 0 ps minimum on
+  ``pcN_rsp_*``, ``pcN_req_ready`` and ``pcN_req_*``) count from the mean
+  ``ch_clkN`` arrival at partition N's channel registers, the point from
+  which the partition and flat timing already counted them, instead of the
+  ``ch_clkN`` pin edge. The top's constraints take the partition pin as the
+  reference and add the partition's own mean arrival past it, which the
+  partition's view session writes beside each view: 86.5 ps at SS, 65.0 ps
+  at TT and 53.3 ps at FF. The same holds in ``shift`` mode with
+  ``scan_clk``.
+- The top's hold repair no longer pads the channel inputs for an edge that
+  no register sees. HB cells on the response inputs fell from 6,622
+  (558.0 um2, 2.742 uW leakage at TT) to 4,238 (306.4 um2, 1.859 uW), of
+  which 2,112 are the port buffers; the whole top's from 9,843 (755.7 um2,
+  7.031 uW) to 7,384 (498.5 um2, 5.973 uW). The top places 33,592 cells
+  against 35,980, and the block 163,928 against 166,316.
+- Flat timing of ``pcN_req_ready`` at func SS rose from +2.3 ps to
+  +132.2 ps.
+- Each level's constraints are handed off as plain SDC, one file for each
+  mode and corner, written by the timer after it read the project's
+  constraints on the delivered netlist and parasitics. No file sources the
+  sign-off helper, and the read-back times the top from these files alone.
+- The partition's ``shift``-mode models give each clock pin a clock of its
+  own, so that each check hangs on the pin that clocks its register. With
+  one ``scan_clk`` on both pins, 1.0's models hung the response pins' hold
+  checks on the core pin; 1.0's functional padding hid it.
+- ``check-flat`` compares, for each channel, the flat mean ``ch_clkN``
+  arrival at the partition's registers with the top's reference, and
+  reports each channel port family.
+
+Delivered
+---------
+
+``make handoff HANDOFF_RUN=R14`` writes, from the R14 databases:
+
+- for each level the GDS (the top merged with its partitions), the Verilog
+  netlist with and without physical cells, SPEF for SS, TT and FF (the
+  extraction that sign-off timed the level with), plain SDC for each mode at
+  SS, TT and FF, and LEF;
+- for the partition, Liberty models at SS, TT and FF in both modes;
+- a manifest with each file's size and SHA-256, the run and the commit.
+
+The same target reads the views back: the top timed again from the
+delivered partition models, netlists, SPEF and plain SDC gave the worst
+setup and hold of both modes at SS and FF within 2.3 ps of
+sign-off's figures, all but one within 0.3 ps (R14); a copy of the project's own constraints, which
+sources the helper, was refused; and every GDS and LEF loaded without
+error, with no shape of the top in the notch.
+
+The integration notes give what the chip needs to place, power, clock,
+constrain and test the block, and what changes for it from 1.0 to 1.1.
+
+Signed off
+----------
+
+- ``wfe_chan``: ``SIGNOFF PASS`` in R14 (28 passed), every check in both
+  modes at SS, TT and FF, and in the release run R14r (29 passed). The
+  layout is 1.0's, bit for bit: setup +48.3 ps, hold +9.4 ps, IR drop
+  0.43%, 16,292 cells, 54.5% of the frozen outline, 43.5 mW at TT.
+- ``wfe``: ``SIGNOFF OPEN`` in R14: 29 of its checks pass in both
+  modes at SS, TT and FF, the partition by its Liberty views, and ``sdc``
+  passes all but the four channel items under the ``tool:`` rows. Setup
+  +23.7 ps (func SS), hold +8.4 ps (shift FF), IR drop 1.49% VDD and
+  1.73% VSS, 366.6 mW at TT on the workload (an estimate: the SRAM macros' power is
+  estimated), 33,592 placed cells. The release run R14r ended ``SIGNOFF FAIL``: the release bars allow
+  nothing open, so the four ``sdc`` items fail there, and its record check,
+  which read 1.0's figures before R14 had recorded its own, failed on the
+  top's cell area, 5.6% below 1.0's with the hold cells gone.
+- Own checks on the R14 layouts, all passing: flat timing of both netlists
+  (setup +8.5 ps, hold +10.1 ps; ``pcN_req_ready`` +132.2 ps; the top's
+  channel reference within +5.2 ps of the flat mean at SS and +2.6 ps at
+  FF), clock insertion and skew (core_clk 417.8 to 455.7 ps, skew 37.9 ps at
+  SS; ch_clkN 181.8 to 202.8 ps, skew 20.4 ps), the 32 Gray pointers on the
+  routed hierarchy (434.6 ps, skew 30.1 ps at SS; 220.6 ps, skew 14.0 ps at
+  FF), scan shift through all 18 chains (29,872 flops), the SLVT share
+  (7.3%), the four-state reset check, the floorplan rules and the
+  equivalence proof of the routed partition netlist. Each bad case failed
+  as it must.
+- Function, in R14: bench, coverage, mutants, gate simulation and the
+  planted release fault at both levels, as in 1.0. The workload run with
+  one pseudo-channel 40 ns slower sustains 201.1 GB/s on the RTL and on both
+  gate netlists, against 194.56 GB/s. Every beat goes from landing to use
+  in at most 7.50 ns, against 9.75 ns. The project's mutant check catches
+  all four mutants that the ports cannot show.
+
+Figures that are worse than 1.0's, each by the top's new repair and
+routing, with the RTL and placement unchanged: the top's setup (+24.9 to
++23.7 ps, func SS), the core_clk skew across both levels (36.6 to 37.9 ps),
+flat setup at func FF (225.7 to 223.6 ps), at shift FF (488.7 to
+457.6 ps) and at shift SS (238.1 to 185.2 ps, the 800 ps bound from
+``core_rst_n`` to ``u_chan7``'s reset synchronizer), and the hold margin between ``core_clk`` and ``cfg_clk`` at
+FF from ``cfg_clk`` to ``core_clk`` (10.6 to 9.7 ps, read back from the
+delivered views), which narrows the window for the ``cfg_clk`` pin to 9 ps
+before ``core_clk`` (integration notes, Clocks). The R14 record gives the
+paths.
+
+Open
+----
+
+- Sign-off's port-budget check cannot see the partition registers that the
+  top's channel ports talk to. In ``func`` mode it reads them against the
+  partition's clock pin, without the partition's own 86.5 ps (SS) past it,
+  and in ``shift`` mode against the mean over the top's own scan registers,
+  24 ps later at SS. Its four channel items stand in ``signoff/pending``
+  under two ``tool:`` rows, and ``check-flat`` stands in for them. The
+  top's verdict is therefore ``SIGNOFF OPEN``, not ``SIGNOFF PASS``.
+- The response inputs still carry 2,126 hold cells beyond their port
+  buffers, set by ``shift`` mode at FF, where the channel ports count from
+  the partition pin at the end of some 400 ps of scan clock path and the
+  5% derates put its early and late arrivals some 50 ps apart with no
+  common-path credit. Counting that mode from the top's own registers saved
+  313 of them but failed flat timing (R13b); moving the channel pins' scan
+  clock balance earlier is untried.
+- Two top mutants in sign-off's draw (JOB_CYCLES saturation, a reset
+  synchronizer's first stage without reset) survive its bench, whose
+  mutated netlist has no internal names; the project's mutant check catches
+  both.
+- Sign-off's RTL-to-netlist comparison of the partition leaves 263 of
+  10,383 compare points (dot-product products) to 20,000 random cycles; the
+  project's own proof of the routed partition netlist covers every point.
+- The block has 163,928 placed cells against the requirements' estimate of
+  about 206,000, at 32 lanes, the top of the accepted range; it is not
+  padded to reach the estimate.
+- The SRAM macros have typical-only timing views and estimated power, so
+  paths through them, the IR drop and the power are estimates.
+
 Release notes, 1.0
 ==================
 
