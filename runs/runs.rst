@@ -301,3 +301,13 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.5%
      - same checkout and layouts as R14; wfe_chan 29 passed, wfe 29 passed; the top's record check read 1.0's figures, since R14 had not yet recorded its own (57cac0d)
+   * - R15
+     - both
+     - clean make signoff on a new machine: wfe_chan PASS, wfe OPEN (sdc tool rows, tried again)
+     - func SS +23.7 (top), +48.3 (partition)
+     - 0
+     - +8.4 (shift FF), +9.4 (partition FF)
+     - 0
+     - 0
+     - 54.5%
+     - layouts bit for bit R14's; every figure and own check as in R14; the sdc tool rows still true (722f617)
