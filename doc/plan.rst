@@ -1205,79 +1205,104 @@ SLVT cells are held to 32% of the cells at each level. LVT is unrestricted.
 Channel reference
 ~~~~~~~~~~~~~~~~~
 
-The channel budgets count, like every port budget, from the mean arrival of
-the port's clock at the registers behind the port. Every register on
-``ch_clkN`` stands inside partition ``N``; the top has none. The reference
-point is therefore the same at both levels:
+The channel ports (``pcN_rsp_*``, ``pcN_req_ready``, ``pcN_req_*``, and
+in both modes the ports of partition ``N``'s channel-side scan chain,
+``scan_in[2N]`` and ``scan_out[2N]``) meet only registers inside partition
+``N``; the top has none on ``ch_clkN``. Two reference points are equally
+valid for their budgets, and the budgets hold against both:
+
+- the one that sign-off reads at the top, where the partition is a timing
+  model whose arcs already carry the partition's own clock insertion. In
+  ``func`` mode it takes the written value against the ``-reference_pin``,
+  the partition's clock pin; in ``shift`` mode it counts every port from the
+  mean ``scan_clk`` arrival at the top's own registers;
+- the one that flat timing reads, the mean arrival of the clock at
+  partition ``N``'s channel registers.
+
+Call the earlier of the two E and the later L, at each corner. Each check
+counts from the one that is pessimistic for it, and the values stay those of
+the Timing budgets table:
 
 .. code-block:: text
 
-   reference(corner) = pin arrival(N, corner) + partition arrival(corner)
+   input maximum    B_in  after L      (data arrives latest)
+   input minimum    0     after E      (data changes earliest)
+   output maximum   B_out before the next edge of E   (least time outside)
+   output minimum   0     after L      (data must hold longest)
 
-where the pin arrival is the arrival of ``ch_clkN`` at ``u_chanN/ch_clk``
-through the top's scan mux and pin driver, and the
-partition arrival is the partition's own mean arrival past its ``ch_clk`` pin
-at its registers, both at the same corner. The three places that time these ports get
-it as follows.
+with B_in = 560 ps and B_out = 550 ps in ``func`` mode (500 ps each way on
+the scan ports, which carry no traffic there) and 4,000 ps each way in
+``shift`` mode. A budget written this way meets the specified value against
+either reference: an input maximum counted from L is at least B_in after E,
+and an input minimum counted from E is at most 0 after L, and the same holds
+for the outputs. Sign-off's port-budget check asks exactly this (a minimum at
+most, a maximum at least the specified value).
 
-- Flat timing (``check-flat``) reads both netlists, so the constraints'
-  helper finds every ``ch_clkN`` register in partition ``N`` and picks the one
-  nearest their mean arrival: the reference, measured directly.
-- The partition's own constraints count its channel ports from the same
-  helper on its own netlist, so the partition arrival is the partition's
-  reference with its pin taken as time zero.
-- The top sees the partition as a timing model, in which the helper finds no
-  register. Once the tree is built, its constraints give each channel port
-  ``-reference_pin u_chanN/ch_clk``, which follows the pin arrival at every
-  corner, and add the partition arrival A to each delay: 560 + A ps and A ps
-  on the inputs, 550 - A ps and -A ps on the outputs. The flow and sign-off read the same
-  constraints.
+How the top finds the two points. Every value is written against one pin,
+``-reference_pin u_chanN/ch_clk``, which follows the pin arrival P at every
+corner, and the offsets past P are measured when the constraints are read:
 
-The partition arrival comes from the partition's build, not from a typed number.
-The session that writes each corner's timing view also writes, beside it,
-the helper's mean arrival past each clock pin (``wfe_chan_SS.arrivals`` and
-so on), and the top's constraints read the file beside whichever partition
-view the session has loaded. Sign-off times one corner in each session, and
-the flow times each mode at each corner as a mode of its own
-(``func_slow``, ``func_fast``, ``shift_slow``, ``shift_fast``), so every
-check gets its own corner's value. A session that loads several corners into
-one mode takes, for each check, the bound that is pessimistic for it: the
-slow corner's arrival for input maximums and output minimums, the fast
-corner's for input minimums and output maximums. (For outputs the two are
-the other way round from inputs, because a later reference gives an output
-more time.) Before the tree, with ideal clocks, the budgets count from the
-clock edge, as the helper does.
+- the partition's channel registers lie at P + A, where A is the partition's
+  own mean arrival past its ``ch_clk`` pin. A comes from the partition's
+  build, not from a typed number: the session that writes each corner's
+  timing view also writes the helper's mean arrival past each clock pin
+  beside it (``wfe_chan_SS.arrivals`` and so on), and the top's constraints
+  read the file beside whichever partition view the session has loaded;
+- in ``func`` mode sign-off's point is P itself, so E = P and L = P + A:
+  the inputs get 560 + A ps and 0 ps, the outputs 550 ps and -A ps;
+- in ``shift`` mode sign-off's point is S, the helper's mean ``scan_clk``
+  arrival at the top's own registers, and the constraints measure S - P as
+  they are read, with the arrivals taken as the helper takes them (midway
+  between early and late). The flow therefore reads the constraints with the
+  tree built only once the wires are estimated or extracted. Since the delay
+  chains bring each channel pin to the core pin's arrival, S lies later than
+  P + A (R16: by 25.5 ps at SS and 14.7 ps at FF), so E = P + A and L = S.
 
-In ``shift`` mode ``scan_clk`` reaches partition ``N``'s channel registers
-through the same pin, so the ports of channel ``N`` and of its channel-side
-scan chain count from the pin arrival plus the partition arrival as well,
-with ``scan_clk`` as the clock. Every other port counts from the helper's
-mean over the top's own registers. In flat timing the helper's mean over
-every ``scan_clk`` register, nearly all of them in the partitions, stands
-for all ports. A second layout (R13b, see its record) counted the channel
-ports in this mode from the top's own mean instead: the top then needed
-fewer hold cells, but flat timing missed hold on the response inputs by
-8.0 ps at SS, because the flat reference follows the partitions' registers
-and the top's own mean does not.
+Sign-off times one corner in each session, and the flow times each mode at
+each corner as a mode of its own (``func_slow``, ``func_fast``,
+``shift_slow``, ``shift_fast``), so every check gets its own corner's
+values. A session that loads several partition views into one mode takes
+the earliest A for E and the latest for L. Before the tree, with ideal
+clocks, the budgets count from the clock edge, as the helper does.
+
+Flat timing reads both netlists and measures both points itself: P at the
+output of the buffer that drives the partition pin (the pin's own wire leaves
+it a few ps ahead of the pin, which is the pessimistic side for the checks
+that count from E), the partition's channel registers as the helper's mean
+over the registers that the partition pin's clock tree reaches, and in
+``shift`` mode S as the helper's mean over the top's own registers.
+
+What the rule costs. In ``func`` mode the input minimums now count from the
+pin edge, as in release 1.0, so every response input needs the partition's
+own insertion, A = 53.3 ps at FF, of delay at the top before it meets hold;
+release 1.1 had counted them from the registers and needed none there. The
+request outputs lose A = 86.5 ps of their 660 ps at SS, of which they had
+over 300 ps to spare. In ``shift`` mode the input minimums stay where 1.1
+had them (E = P + A), and the output minimums move 25.5 ps later at SS.
 
 The pin of a partition sits at the end of a long ``scan_clk`` path: the scan
 tree, the delay chain that brings the channel pin to the core pin in this
 mode, the scan mux and the pin driver, about 400 ps at FF. The 5% derates
 put its early and late arrivals some 50 ps apart, and the timer gives no
 common-path credit between a reference pin and the clock of the register
-that captures, so a response input with its 0 ps minimum delay meets hold at
-FF in ``shift`` mode only with some 25 ps more than its wire and port
-buffer. These hold cells, about one on each response input, are what the
-channel ports still carry at the top; the functional mode needs none.
+that captures, so a response input with its minimum counted from P + A meets
+hold at FF in ``shift`` mode only with some 25 ps more than its wire and port
+buffer. The functional minimum at FF (A = 53.3 ps past a pin whose early and
+late arrivals lie a few ps apart) now asks for more than that, so the
+response inputs' hold cells are set by ``func`` mode at FF.
 
-``check-flat`` compares the two forms on every layout it times: for each
-channel, the flat mean arrival against the arrival at the pin driver's
-output plus the partition arrival. On the R13 and R14 layouts they differ by 5.2 ps at SS
-(156.9 ps flat, 65.2 + 86.5 ps at the top) and 2.6 ps at FF (91.9 ps flat,
-36.0 + 53.3 ps), the same for all eight channels. The partition's figure is
-taken with a sharp clock edge at its pin, while the top's driver gives the
-pin a slew of about 20 ps, which delays the partition's first clock buffer a
-little. The check fails above 10 ps.
+``check-flat`` compares the forms on every layout it times, in both modes:
+for each channel, the flat mean at the partition's channel registers against
+the top's estimate P + A, which must lie within 10 ps, and it prints E and L
+as the top takes them beside sign-off's point and the flat mean. On the R13
+and R14 layouts the flat mean and P + A differed by 5.2 ps at SS (156.9 ps
+flat, 65.2 + 86.5 ps at the top) and 2.6 ps at FF (91.9 ps flat, 36.0 +
+53.3 ps), the same for all eight channels. The partition's figure is taken
+with a sharp clock edge at its pin, while the top's driver gives the pin a
+slew of about 20 ps, which delays the partition's first clock buffer a
+little. Its bad case gives the partition's arrival as zero, that is the pin
+edge alone as release 1.0 counted every channel budget, and must fail on
+all eight channels.
 
 Test
 ----

@@ -37,21 +37,125 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core_clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
-# Pseudo-channels, each on its own clock. Their budgets count from the mean
-# arrival of ch_clkN at its registers, all of which stand inside partition N.
-# Where the partition is timed from its netlist, as in flat timing, the helper
-# finds them. Where it is a timing model, the budgets count, once the tree is
-# built, from the partition's clock pin plus the mean arrival past that pin at
-# the partition's registers, which the partition's view session writes beside
-# each view (Timing plan, Channel reference). With several corners in one
-# mode, each check takes the bound that is pessimistic for it: the latest
-# arrival for input maximums and output minimums, the earliest for input
-# minimums and output maximums. Returns the reference and both arrivals.
-proc partition_reference {clock partition pin} {
-    set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-    if {!$tree_built || ![llength [get_lib_cells -quiet */wfe_chan]]} {
-        return [list [at_mean_arrival $clock] 0.0 0.0]
+# CHANNEL REFERENCES
+# The ports of pseudo-channel N, and of its partition's channel-side chain,
+# meet only registers inside partition N. Their budgets hold against two
+# references at once (Timing plan, Channel reference):
+# - the one that sign-off reads, which in the functional mode is the
+#   partition's clock pin and in the shift mode the mean arrival at the
+#   top's own scan_clk registers;
+# - the one that flat timing reads, the mean arrival at partition N's
+#   registers.
+# Each check takes the one that is pessimistic for it: input maximums count
+# from the later, input minimums from the earlier, output maximums before
+# the next edge of the earlier and output minimums from the later.
+#
+# Every bound is written against one pin beside the partition: its clock pin
+# where the partition is a timing model, and the output of the buffer that
+# drives that pin in flat timing, which the pin's own wire leaves a few ps
+# ahead of the pin. Where the partition is a model, its registers' arrival
+# is the pin's plus the partition's own mean arrival past the pin, which the
+# partition's view session writes beside each view. In flat timing it is the
+# mean over partition N's registers that the helper measures. Arrivals are
+# the midpoint of early and late, as the helper takes them. Before the tree
+# there is one reference, the clock's edge.
+set ::channel_reference_cache {}
+
+# The session's scene while the flow reads each mode and corner on its own.
+proc channel_scene {} {
+    return [expr {[info exists ::constraint_scene] ? $::constraint_scene : ""}]
+}
+
+# The midpoint of the early and late rising arrival of a clock at a pin, ps.
+proc channel_pin_arrival {clock pin} {
+    set scene [channel_scene]
+    set scene_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    with_output_to_variable text { report_arrival {*}$scene_option -digits 6 $pin }
+    set number {(-?[0-9]+(?:\.[0-9]+)?)}
+    if {![regexp "\\($clock \\^\\) r $number:$number" $text -> early late]} {
+        error "channel reference: no rising $clock arrival at [get_full_name $pin]"
     }
+    return [expr {($early + $late) / 2.0}]
+}
+
+# Flat timing only: the mean arrival of a clock at the registers that
+# partition's clock pin feeds, reached through its tree of buffers, inverters
+# and clock gates, and, under the name top, at the top's own registers, ps,
+# by the helper's own measure. The output of the buffer that drives the pin
+# is given for each partition.
+proc channel_flat_means {clock drivers} {
+    if {![dict exists $::channel_reference_cache $clock]} {
+        if {[info commands ::clock_arrival::measure] eq ""} {
+            error "channel reference: this timer has no register arrivals from the helper for flat timing"
+        }
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {[dict size $means] != 1} {
+            error "channel reference: flat timing needs one corner, not [dict size $means]"
+        }
+        set latency {}
+        dict for {pin corners} $pins {
+            dict set latency [sta::get_full_name $pin] [sta::time_sta_ui [lindex [dict values $corners] 0]]
+        }
+        set found {}
+        set reached {}
+        dict for {partition driver} $drivers {
+            set times {}
+            set frontier [list $driver]
+            while {[llength $frontier]} {
+                set next {}
+                foreach output $frontier {
+                    set pins [$output connected_pin_iterator]
+                    while {[$pins has_next]} {
+                        set load [$pins next]
+                        if {[$load is_hierarchical] || [sta::get_full_name $load] eq [sta::get_full_name $output]} continue
+                        set load_name [sta::get_full_name $load]
+                        if {[dict exists $latency $load_name]} {
+                            lappend times [dict get $latency $load_name]
+                            dict set reached $load_name 1
+                            continue
+                        }
+                        foreach out [get_pins -of_objects [$load instance] -filter "direction == output"] {
+                            if {[sta::is_clock $out]} {
+                                lappend next $out
+                            }
+                        }
+                    }
+                    $pins finish
+                }
+                set frontier $next
+            }
+            if {![llength $times]} {
+                error "channel reference: $clock reaches no register through the clock pin of $partition"
+            }
+            dict set found $partition [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        set top {}
+        dict for {name time} $latency {
+            if {![string match u_chan?/* $name]} {
+                lappend top $time
+            }
+        }
+        if {[llength $top]} {
+            dict set found top [expr {[tcl::mathop::+ {*}$top] / [llength $top]}]
+        }
+        dict set ::channel_reference_cache $clock $found
+    }
+    return [dict get $::channel_reference_cache $clock]
+}
+
+# The output of the buffer that drives a partition's clock pin.
+proc channel_pin_driver {partition pin} {
+    set net [get_nets -of_objects [get_pins $partition/$pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        error "channel reference: $partition/$pin has no single driver"
+    }
+    return $driver
+}
+
+# The partition's own mean arrival past its clock pin at this session's
+# corners, from the file beside each of its views.
+proc channel_partition_arrivals {pin} {
     set arrivals {}
     foreach library [get_libs wfe_chan_*] {
         if {[info exists ::constraint_corner] && ![string match *_$::constraint_corner [get_name $library]]} {
@@ -62,19 +166,79 @@ proc partition_reference {clock partition pin} {
         set found [regexp -line "^$pin (\[0-9.\]+)\$" [read $file] -> arrival]
         close $file
         if {!$found} {
-            error "partition reference: no $pin arrival in $path"
+            error "channel reference: no $pin arrival in $path"
         }
         lappend arrivals $arrival
     }
     if {![llength $arrivals]} {
-        error "partition reference: no partition view in this session gives its clock arrivals"
+        error "channel reference: no partition view in this session gives its clock arrivals"
     }
-    set edge [list -clock $clock -reference_pin [get_pins $partition/$pin]]
-    return [list $edge [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    return $arrivals
+}
+
+# Flat timing only: the mean arrival at the registers behind a partition's
+# clock pin, ps. In the shift mode scan_clk reaches every partition, and all
+# are measured at once.
+proc channel_flat_registers {clock partition pin mode} {
+    set drivers [dict create]
+    foreach other [expr {$mode eq "func" ? [list $partition] : {u_chan0 u_chan1 u_chan2 u_chan3 u_chan4 u_chan5 u_chan6 u_chan7}}] {
+        dict set drivers $other [channel_pin_driver $other $pin]
+    }
+    return [dict get [channel_flat_means $clock $drivers] $partition]
+}
+
+# The mean arrival of a clock at the top's own registers, ps.
+proc channel_top_mean {clock model} {
+    if {!$model} {
+        set drivers [dict create]
+        foreach index {0 1 2 3 4 5 6 7} {
+            dict set drivers u_chan$index [channel_pin_driver u_chan$index ch_clk]
+        }
+        set means [channel_flat_means $clock $drivers]
+        if {![dict exists $means top]} {
+            error "channel reference: $clock reaches no register of the top's own"
+        }
+        return [dict get $means top]
+    }
+    if {![dict exists $::channel_reference_cache top $clock]} {
+        dict set ::channel_reference_cache top $clock [mean_clock_arrival $clock [channel_scene]]
+    }
+    return [dict get $::channel_reference_cache top $clock]
+}
+
+# Returns the reference's words and the earliest and latest of the two
+# references past it, ps.
+proc channel_reference {clock partition pin mode} {
+    if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+        return [list [at_mean_arrival $clock] 0.0 0.0]
+    }
+    set_propagated_clock [get_clocks $clock]
+    set model [llength [get_lib_cells -quiet */wfe_chan]]
+    if {$model} {
+        set reference [get_pins $partition/$pin]
+    } else {
+        set reference [channel_pin_driver $partition $pin]
+    }
+    set pin_arrival [channel_pin_arrival $clock $reference]
+    if {$model} {
+        set registers [channel_partition_arrivals $pin]
+    } else {
+        set registers [list [expr {[channel_flat_registers $clock $partition $pin $mode] - $pin_arrival}]]
+    }
+    if {$mode eq "func"} {
+        set signoff_reference 0.0
+    } else {
+        set signoff_reference [expr {[channel_top_mean $clock $model] - $pin_arrival}]
+    }
+    set offsets [concat $signoff_reference $registers]
+    puts [format "channel reference %s %s: pin %.1f ps, sign-off reference %+.1f ps, registers %s ps past it" \
+        $clock $partition $pin_arrival $signoff_reference [join [lmap offset $registers {format %+.1f $offset}] /]]
+    return [list [list -clock $clock -reference_pin $reference] \
+        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
 foreach channel {0 1 2 3 4 5 6 7} {
-    lassign [partition_reference ch_clk$channel u_chan$channel ch_clk] channel_edge earliest latest
+    lassign [channel_reference ch_clk$channel u_chan$channel ch_clk func] channel_edge earliest latest
     set response_inputs [get_ports "pc${channel}_rsp_* pc${channel}_req_ready"]
     set request_outputs [get_ports "pc${channel}_req_valid pc${channel}_req_addr* pc${channel}_req_tag*"]
     set_input_delay {*}$channel_edge -max [expr {560 + $latest}] $response_inputs
@@ -105,7 +269,7 @@ set_output_delay {*}$cfg_edge -min 0 $register_outputs
 foreach channel {0 1 2 3 4 5 6 7} {
     set channel_chain [expr {2 * $channel}]
     set core_chain [expr {2 * $channel + 1}]
-    lassign [partition_reference ch_clk$channel u_chan$channel ch_clk] channel_edge earliest latest
+    lassign [channel_reference ch_clk$channel u_chan$channel ch_clk func] channel_edge earliest latest
     set_input_delay {*}$channel_edge -max [expr {500 + $latest}] [get_ports scan_in[$channel_chain]]
     set_input_delay {*}$channel_edge -min [expr {0 + $earliest}] [get_ports scan_in[$channel_chain]]
     set_output_delay {*}$channel_edge -max [expr {500 - $earliest}] [get_ports scan_out[$channel_chain]]

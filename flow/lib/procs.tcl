@@ -80,8 +80,8 @@ proc corner_scene {mode corner} {
 # The first mode takes the scenes of the corners, and every later mode gets
 # its own. With corner_modes, each mode and corner is a mode with one scene of
 # the same name, and while its constraints are read ::constraint_corner holds
-# the corner's library tag, so that a value that differs between corners
-# can be given for each. Once the tree is built, every clock is propagated.
+# the corner's library tag and ::constraint_scene the scene's name, so that a
+# value that differs between corners can be given or measured for each. Once the tree is built, every clock is propagated.
 proc read_modes {modes corners} {
     if {$::corner_modes} {
         foreach {mode sdc} $modes {
@@ -92,8 +92,9 @@ proc read_modes {modes corners} {
                     define_scene $name -mode $name -liberty [corner_liberty $corner]
                 }
                 set ::constraint_corner [dict get $::corner_tags $corner]
+                set ::constraint_scene $name
                 set failed [catch {read_constraints $sdc $name} message]
-                unset ::constraint_corner
+                unset ::constraint_corner ::constraint_scene
                 if {$failed} {
                     error $message
                 }

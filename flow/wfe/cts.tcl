@@ -114,9 +114,10 @@ array unset ::scan_clock_cache
 
 # PROPAGATED CLOCKS
 # The port budgets follow the tree as the chains left it, so both modes are
-# read again.
-read_modes $timing_modes $timing_corners
+# read again, once the wires are estimated: the shift mode's channel budgets
+# take a number measured as they are read.
 estimate_parasitics -placement
+read_modes $timing_modes $timing_corners
 report_clock_tree 3_cts
 report_clock_levels 3_cts
 

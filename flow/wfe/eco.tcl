@@ -7,11 +7,16 @@ open_stage 4_route
 # CONSTRAINTS
 # The modes are timed once as placed before they are read with the built
 # tree, as in routing.
+# The shift mode's channel budgets take a number, measured as they are
+# read, from the tree's arrivals, so the routed wires are extracted first.
 read_modes $timing_modes $timing_corners
 report_worst_slack -max
+set_layout_rc
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/5_eco.spef
+read_scene_parasitics $build_dir/5_eco.spef
 set ::clock_tree_built 1
 read_modes $timing_modes $timing_corners
-set_layout_rc
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set report_dir $build_dir/reports/5_eco

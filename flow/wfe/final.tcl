@@ -14,12 +14,13 @@ extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/final.spef
 
 # The modes are timed once as placed before they are read with the built
-# tree, as in routing.
+# tree, as in routing, and the extracted wires are read before that, since
+# the shift mode's channel budgets take a number measured as they are read.
 read_modes $timing_modes $timing_corners
 report_worst_slack -max
+read_scene_parasitics $build_dir/final.spef
 set ::clock_tree_built 1
 read_modes $timing_modes $timing_corners
-read_scene_parasitics $build_dir/final.spef
 
 # REPORTS AND CHECKS
 report_clock_tree 5_final

@@ -9,11 +9,14 @@ open_stage 3_cts
 # cannot show, and the constraint reader fails on any such note. The modes
 # are therefore read and timed once as placed, and then read again with the
 # built tree.
+# The shift mode's channel budgets take a number, measured as they are
+# read, from the tree's arrivals, so the placed wires are estimated first.
 read_modes $timing_modes $timing_corners
 report_worst_slack -max
+set_layout_rc
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_modes $timing_modes $timing_corners
-set_layout_rc
 set_wire_rc -clock -layer $clock_layer
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 set report_dir $build_dir/reports/4_route

@@ -126,13 +126,13 @@ set channel_clock_driver BUFx8_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set macro_clock_offset 2.5
 
-# The channel budgets count from the partition's registers, in shift mode
-# too, but there the response inputs still need a hold cell each at FF: their
-# reference is the partition's clock pin at the end of the long scan clock
-# path, whose early and late arrivals the derates set some 50 ps apart, with
-# no credit for the path that the capturing registers share (Timing plan,
-# Channel reference). That is more new buffers than the repair's default
-# share.
+# Every response input needs a hold cell or two at FF: in func mode its
+# minimum counts from the partition's clock pin, while the partition's own
+# insertion lies between that pin and the capturing registers, and in shift
+# mode the pin sits at the end of the long scan clock path, whose early and
+# late arrivals the derates set some 50 ps apart, with no credit for the path
+# that the capturing registers share (Timing plan, Channel reference). That
+# is more new buffers than the repair's default share.
 set hold_margin 10
 set hold_buffer_percent 60
 

@@ -7,7 +7,7 @@ from session import PROJECT_ROOT, SCRIPT_DIR, CheckError, finish, run_tcl
 
 CORNER_TAGS = {"slow": "SS", "fast": "FF"}
 SLACK_LINE = re.compile(r"^slack (max|min) (-?[0-9.]+) (\S+) (\S+)$")
-REFERENCE_LINE = re.compile(r"^reference (ch_clk\d) mean (-?[0-9.]+) pin (-?[0-9.]+)$")
+REFERENCE_LINE = re.compile(r"^reference (ch_clk\d) pin (-?[0-9.]+) registers (-?[0-9.]+) signoff (-?[0-9.]+)$")
 FAMILY_LINE = re.compile(r"^family (\S+) (-?[0-9.]+) (-?[0-9.]+)$")
 
 
@@ -39,7 +39,7 @@ def measure(mode, corner, inputs, out, threads):
         if line.startswith("reference "):
             match = REFERENCE_LINE.match(line)
             if match:
-                references.append((match.group(1), float(match.group(2)), float(match.group(3))))
+                references.append((match.group(1),) + tuple(float(match.group(n)) for n in (2, 3, 4)))
             else:
                 problems.append(f"{mode} {CORNER_TAGS[corner]}: unparsed line '{line}'")
         if line.startswith("family "):
@@ -48,7 +48,7 @@ def measure(mode, corner, inputs, out, threads):
                 families.append((match.group(1), float(match.group(2)), float(match.group(3))))
             else:
                 problems.append(f"{mode} {CORNER_TAGS[corner]}: unparsed line '{line}'")
-    if mode == "func" and "clocks ideal" not in lines and len(references) != 8:
+    if "clocks ideal" not in lines and len(references) != 8:
         problems.append(f"{mode} {CORNER_TAGS[corner]}: {len(references)} channel references measured, not 8")
     if len(families) != 3:
         problems.append(f"{mode} {CORNER_TAGS[corner]}: {len(families)} channel port families timed, not 3")
@@ -129,12 +129,18 @@ def main():
                 arrival = partition_arrival(arguments.partition_views / f"wfe_chan_{tag}.arrivals")
                 if arrival is None:
                     failures.append(f"{mode} {tag}: no ch_clk arrival in {arguments.partition_views}/wfe_chan_{tag}.arrivals")
-                for clock, mean, pin in references:
-                    offset = mean - (pin + arrival) if arrival is not None else float("nan")
-                    reference_rows.append((tag, clock, mean, pin, arrival, offset))
-                    if arrival is not None and abs(offset) > arguments.reference_tolerance:
-                        failures.append(f"{mode} {tag}: {clock} flat mean {mean:.1f} ps, top reference "
-                                        f"{pin:.1f} + {arrival:.1f} ps, {offset:+.1f} ps apart")
+                for clock, pin, registers, signoff in references:
+                    # The top's estimate of the partition's registers, and the
+                    # earlier and later of its two references; the flat mean
+                    # must lie within the tolerance of that estimate.
+                    model = pin + arrival if arrival is not None else float("nan")
+                    offset = registers - model
+                    earlier, later = min(signoff, model), max(signoff, model)
+                    reference_rows.append((mode, tag, clock, pin, signoff, registers, model, earlier, later, offset))
+                    if arrival is None or abs(offset) > arguments.reference_tolerance:
+                        failures.append(f"{mode} {tag}: {clock} flat mean {registers:.1f} ps, top reference "
+                                        f"{pin:.1f} + {arrival if arrival is not None else float('nan'):.1f} ps, "
+                                        f"{offset:+.1f} ps apart")
             for family in families:
                 family_rows.append((mode, tag) + family)
             if "max" in slacks and "min" in slacks:
@@ -155,10 +161,17 @@ def main():
     for mode, tag, family, setup, hold in family_rows:
         print(f"{mode:6} {tag:6} {family:14} {setup:10.1f} {hold:10.1f}")
     print()
-    print(f"{'corner':6} {'clock':8} {'flat mean':>10} {'pin':>8} {'partition':>10} {'difference':>11}")
-    for tag, clock, mean, pin, arrival, offset in reference_rows:
-        print(f"{tag:6} {clock:8} {mean:10.1f} {pin:8.1f} {arrival if arrival is not None else float('nan'):10.1f} {offset:+11.1f}")
-    print(f"reference: flat mean within {arguments.reference_tolerance:g} ps of the top's pin arrival plus the partition's")
+    print(f"{'mode':6} {'corner':6} {'channel':8} {'pin':>7} {'sign-off':>9} {'registers':>10} {'top est.':>9} "
+          f"{'earlier':>8} {'later':>8} {'est. off':>9}")
+    for mode, tag, clock, pin, signoff, registers, model, earlier, later, offset in reference_rows:
+        print(f"{mode:6} {tag:6} {clock:8} {pin:7.1f} {signoff:9.1f} {registers:10.1f} {model:9.1f} "
+              f"{earlier:8.1f} {later:8.1f} {offset:+9.1f}")
+    print("reference: all ps, flat. pin: arrival at the driver of the partition's clock pin; sign-off: the reference "
+          "that sign-off reads at the top (the pin in func, the top's own scan_clk registers in shift); registers: "
+          "the flat mean at the partition's registers; top est.: the pin plus the partition's own arrival, which the "
+          "top's constraints take for the registers; earlier and later: the top's two references, from which its "
+          "input minimums and output maximums, and its input maximums and output minimums, count.")
+    print(f"reference: flat mean within {arguments.reference_tolerance:g} ps of the top's estimate, in both modes")
     print(f"limits: setup slack at least {arguments.min_setup:g} ps, hold slack at least {arguments.min_hold:g} ps")
     finish(failures)
 

@@ -86,29 +86,26 @@ foreach side {max min} {
         [get_full_name [[[$path_end path] start_path] pin]] [get_full_name [$path_end pin]]]
 }
 # CHANNEL REFERENCE
-# In the functional mode the channel budgets count from the mean arrival of
-# ch_clkN at partition N's registers, which this flat session measures. The
-# top, which sees the partition as a model, counts from the arrival at the
-# partition's clock pin plus the partition's own mean arrival past that pin.
-# Each line gives, for one channel, the flat mean and the arrival at the
-# output of the cell that drives the partition pin, so that the difference
-# can be set against the partition's own figure.
-if {$mode eq "func" && $tree_built} {
+# The channel budgets count from two references at once (Timing plan,
+# Channel reference): the one that sign-off reads at the top, which is the
+# partition's clock pin in the functional mode and the mean arrival at the
+# top's own scan_clk registers in the shift mode, and the mean arrival at
+# partition N's registers, which only this flat session can measure. The
+# top, which sees the partition as a model, takes the latter as the arrival
+# at the partition's clock pin plus the partition's own mean arrival past
+# that pin. Each line gives, for one channel, the arrival at the output of
+# the buffer that drives the partition pin, the flat mean at the
+# partition's registers and the sign-off reference, all as the constraints
+# just read measured them, so that the top's figure can be set against
+# them.
+if {$tree_built} {
     foreach partition $partitions {
-        set channel [string range $partition end end]
-        set net [get_nets -of_objects [get_pins $partition/ch_clk]]
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            error "$partition/ch_clk: no single driver"
-        }
-        sta::redirect_string_begin
-        report_arrival -digits 3 $driver
-        set text [sta::redirect_string_end]
-        if {![regexp {\(ch_clk[0-7] \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-            error "no rising ch_clk$channel arrival at [get_full_name $driver]"
-        }
-        puts [format "reference ch_clk%s mean %.1f pin %.1f" $channel [mean_clock_arrival ch_clk$channel] \
-            [expr {($early + $late) / 2.0}]]
+        set index [string range $partition end end]
+        set clock [expr {$mode eq "func" ? "ch_clk$index" : "scan_clk"}]
+        set pin [channel_pin_arrival $clock [channel_pin_driver $partition ch_clk]]
+        set registers [channel_flat_registers $clock $partition ch_clk $mode]
+        set signoff [expr {$mode eq "func" ? $pin : [channel_top_mean $clock 0]}]
+        puts [format "reference ch_clk%s pin %.1f registers %.1f signoff %.1f" $index $pin $registers $signoff]
     }
 }
 
