@@ -13,8 +13,15 @@ set_clock_uncertainty -setup 40 [get_clocks ch_clk*]
 set_clock_uncertainty -hold 10 [all_clocks]
 
 # MODE
+# The mode's cases come before the port budgets, whose channel references
+# are measured as the budgets are read.
 set_case_analysis 0 [get_ports scan_mode] ;# functional clocks through the clock muxes
 set_case_analysis 0 [get_ports scan_en] ;# every scan flop loads its data input
+
+# scan_clk reaches only the clock muxes, which scan_mode holds on the
+# functional clocks in this mode. Holding it low as well keeps the timer from
+# taking the muxes as clock gates between scan_clk and each functional clock.
+set_case_analysis 0 [get_ports scan_clk]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -70,7 +77,12 @@ proc channel_scene {} {
 proc channel_pin_arrival {clock pin} {
     set scene [channel_scene]
     set scene_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
-    with_output_to_variable text { report_arrival {*}$scene_option -digits 6 $pin }
+    sta::redirect_string_begin
+    set failed [catch {report_arrival {*}$scene_option -digits 6 $pin} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "channel reference: $message"
+    }
     set number {(-?[0-9]+(?:\.[0-9]+)?)}
     if {![regexp "\\($clock \\^\\) r $number:$number" $text -> early late]} {
         error "channel reference: no rising $clock arrival at [get_full_name $pin]"
@@ -233,8 +245,11 @@ proc channel_reference {clock partition pin mode} {
     set offsets [concat $signoff_reference $registers]
     puts [format "channel reference %s %s: pin %.1f ps, sign-off reference %+.1f ps, registers %s ps past it" \
         $clock $partition $pin_arrival $signoff_reference [join [lmap offset $registers {format %+.1f $offset}] /]]
-    return [list [list -clock $clock -reference_pin $reference] \
-        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    # Rounded outward to 0.1 ps, the precision of the partition's file, so
+    # that a measured offset never leaves a bound short of its value.
+    set earliest [expr {floor([tcl::mathfunc::min {*}$offsets] * 10 + 1e-6) / 10.0}]
+    set latest [expr {ceil([tcl::mathfunc::max {*}$offsets] * 10 - 1e-6) / 10.0}]
+    return [list [list -clock $clock -reference_pin $reference] $earliest $latest]
 }
 
 foreach channel {0 1 2 3 4 5 6 7} {
@@ -287,11 +302,6 @@ set_input_delay {*}$cfg_edge -max 800 [get_ports scan_in[17]]
 set_input_delay {*}$cfg_edge -min 0 [get_ports scan_in[17]]
 set_output_delay {*}$cfg_edge -max 800 [get_ports scan_out[17]]
 set_output_delay {*}$cfg_edge -min 0 [get_ports scan_out[17]]
-
-# scan_clk reaches only the clock muxes, which scan_mode holds on the
-# functional clocks in this mode. Holding it low as well keeps the timer from
-# taking the muxes as clock gates between scan_clk and each functional clock.
-set_case_analysis 0 [get_ports scan_clk]
 
 # RESETS
 # A reset input is launched by no register, so its delay counts from the

@@ -7,7 +7,14 @@ set_clock_uncertainty -setup 60 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # MODE
+# The mode's cases come before the port budgets, whose channel references
+# are measured as the budgets are read.
 set_case_analysis 1 [get_ports scan_mode] ;# scan_clk through the clock muxes, synchronized resets held inactive
+
+# The functional clock pins reach only the clock muxes, which scan_mode holds
+# on scan_clk in this mode. Holding the pins low as well keeps the timer from
+# taking each mux as a clock gate on scan_clk.
+set_case_analysis 0 [get_ports {core_clk cfg_clk ch_clk*}]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95
@@ -63,7 +70,12 @@ proc channel_scene {} {
 proc channel_pin_arrival {clock pin} {
     set scene [channel_scene]
     set scene_option [expr {$scene eq "" ? {} : [list -scene $scene]}]
-    with_output_to_variable text { report_arrival {*}$scene_option -digits 6 $pin }
+    sta::redirect_string_begin
+    set failed [catch {report_arrival {*}$scene_option -digits 6 $pin} message]
+    set text [sta::redirect_string_end]
+    if {$failed} {
+        error "channel reference: $message"
+    }
     set number {(-?[0-9]+(?:\.[0-9]+)?)}
     if {![regexp "\\($clock \\^\\) r $number:$number" $text -> early late]} {
         error "channel reference: no rising $clock arrival at [get_full_name $pin]"
@@ -226,8 +238,11 @@ proc channel_reference {clock partition pin mode} {
     set offsets [concat $signoff_reference $registers]
     puts [format "channel reference %s %s: pin %.1f ps, sign-off reference %+.1f ps, registers %s ps past it" \
         $clock $partition $pin_arrival $signoff_reference [join [lmap offset $registers {format %+.1f $offset}] /]]
-    return [list [list -clock $clock -reference_pin $reference] \
-        [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    # Rounded outward to 0.1 ps, the precision of the partition's file, so
+    # that a measured offset never leaves a bound short of its value.
+    set earliest [expr {floor([tcl::mathfunc::min {*}$offsets] * 10 + 1e-6) / 10.0}]
+    set latest [expr {ceil([tcl::mathfunc::max {*}$offsets] * 10 - 1e-6) / 10.0}]
+    return [list [list -clock $clock -reference_pin $reference] $earliest $latest]
 }
 
 foreach channel {0 1 2 3 4 5 6 7} {
@@ -252,11 +267,6 @@ set_input_delay {*}$scan_edge -max 4000 $data_inputs
 set_input_delay {*}$scan_edge -min 0 $data_inputs
 set_output_delay {*}$scan_edge -max 4000 $data_outputs
 set_output_delay {*}$scan_edge -min 0 $data_outputs
-
-# The functional clock pins reach only the clock muxes, which scan_mode holds
-# on scan_clk in this mode. Holding the pins low as well keeps the timer from
-# taking each mux as a clock gate on scan_clk.
-set_case_analysis 0 [get_ports {core_clk cfg_clk ch_clk*}]
 
 # RESETS
 # As in the functional mode, the reset inputs count from the clock's port
