@@ -1256,7 +1256,8 @@ corner, and the offsets past P are measured when the constraints are read:
   between early and late). The flow therefore reads the constraints with the
   tree built only once the wires are estimated or extracted. Since the delay
   chains bring each channel pin to the core pin's arrival, S lies later than
-  P + A (R16: by 25.5 ps at SS and 14.7 ps at FF), so E = P + A and L = S.
+  P + A (R17, over the eight channels: by 19.1 to 37.2 ps at SS and 14.9 to
+  32.4 ps at FF), so E = P + A and L = S.
 
 Sign-off times one corner in each session, and the flow times each mode at
 each corner as a mode of its own (``func_slow``, ``func_fast``,
@@ -1278,7 +1279,7 @@ own insertion, A = 53.3 ps at FF, of delay at the top before it meets hold;
 release 1.1 had counted them from the registers and needed none there. The
 request outputs lose A = 86.5 ps of their 660 ps at SS, of which they had
 over 300 ps to spare. In ``shift`` mode the input minimums stay where 1.1
-had them (E = P + A), and the output minimums move 25.5 ps later at SS.
+had them (E = P + A), and the output minimums move 19 to 37 ps later at SS.
 
 The pin of a partition sits at the end of a long ``scan_clk`` path: the scan
 tree, the delay chain that brings the channel pin to the core pin in this
