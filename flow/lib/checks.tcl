@@ -16,6 +16,35 @@ proc check_constraint_coverage {} {
     fail_check constraint_coverage $findings
 }
 
+# STATIC NETS
+# A port that case analysis holds in every mode (scan_mode) gets no slew from
+# the layout tool's timer, while sign-off reads the slew of its wires as they
+# are. Each mode's case on those ports is lifted while the violators are
+# listed and, with repair set, while the electrical repair runs; the modes
+# are read again afterwards. Returns the violators found before any repair.
+proc static_net_violators {ports {repair 0}} {
+    set found {}
+    foreach mode [get_modes] {
+        set_mode [get_name $mode]
+        unset_case_analysis $ports
+        with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+        foreach line [split $text "\n"] {
+            if {[string match *VIOLATED* $line]} {
+                lappend found "[get_name $mode]: [string trim $line]"
+            }
+        }
+    }
+    if {$repair && [llength $found]} {
+        repair_design
+    }
+    read_modes $::timing_modes $::timing_corners
+    return $found
+}
+
+proc check_static_nets {ports} {
+    fail_check static_nets [static_net_violators $ports]
+}
+
 # MACROS
 # A macro must be placed and fixed, lie inside the core on the manufacturing
 # grid, overlap no other macro, and have each pin on a track of its layer.

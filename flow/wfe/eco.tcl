@@ -119,7 +119,17 @@ puts "eco ports: [llength $bare_inputs] inputs without a buffer of their own: $b
 lassign [time_routed before] setup_before hold_before
 puts [format "eco margins: setup %.1f ps, hold %.1f ps" $eco_setup_margin $eco_hold_margin]
 
-if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $bare_inputs]} {
+# STATIC NETS
+# The case on the static ports hides their trees' slew from the timer, so
+# their violators are listed with the case lifted.
+set static_before [static_net_violators [get_ports $static_ports]]
+puts "eco static nets: [llength $static_before] violators"
+if {[llength $static_before]} {
+    puts [join $static_before "\n"]
+}
+
+if {$setup_before >= $eco_setup_margin && $hold_before >= $eco_hold_margin && ![llength $bare_inputs]
+        && ![llength $static_before]} {
     save_stage 5_eco
     report_scene_timing 5_eco
     puts [format "eco: nothing under the margins (setup %.1f ps, hold %.1f ps), 5_eco is 4_route unchanged" \
@@ -135,6 +145,9 @@ global_route -start_incremental
 foreach port_name $bare_inputs {
     insert_buffer -buffer_cell $port_buffer_cell -net [get_nets -of_objects [get_ports $port_name]] \
         -buffer_name port_buffer -net_name port_net
+}
+if {[llength $static_before]} {
+    static_net_violators [get_ports $static_ports] 1
 }
 if {![run_hook eco_repair]} {
     repair_timing -setup -setup_margin $eco_setup_margin
@@ -236,5 +249,6 @@ save_stage 5_eco
 # TIMING AFTER
 lassign [time_routed after] setup_after hold_after
 report_scene_timing 5_eco
-puts [format "eco: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d cells added, %d resized, %d port buffers" \
-    $setup_before $setup_after $hold_before $hold_after [llength $added] [llength $resized] [llength $bare_inputs]]
+puts [format "eco: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, %d cells added, %d resized, %d port buffers, %d static-net violators" \
+    $setup_before $setup_after $hold_before $hold_after [llength $added] [llength $resized] [llength $bare_inputs] \
+    [llength $static_before]]

@@ -30,3 +30,4 @@ report_scene_timing 5_final
 report_port_families 5_final $port_families
 report_design_area
 check_constraint_coverage
+check_static_nets [get_ports $static_ports]

@@ -136,6 +136,12 @@ set macro_clock_offset 2.5
 set hold_margin 10
 set hold_buffer_percent 60
 
+# STATIC PORTS
+# scan_mode is held by case analysis in every mode, so its tree's slew is
+# repaired and checked with that case lifted (R17: an HB1 drove 380 ps at SS
+# into u_chan3's pin, which the timer had not seen).
+set static_ports {scan_mode}
+
 # PORT FAMILIES
 # The stage reports give each family's worst setup and hold.
 set port_families {
