@@ -144,7 +144,7 @@ $(HANDOFF_DIR)/$(1)/$(2)_$(3).sdc: $(HANDOFF_DIR)/$(1)/$(1).v $(HANDOFF_DIR)/$(1
 		$(if $(filter wfe,$(1)),$(HANDOFF_CHAN)/wfe_chan_$(2)_$(3).lib $(HANDOFF_CHAN)/wfe_chan_$(2)_$(3).arrivals)
 	cd $(PROJECT_ROOT) && PROJECT_ROOT=$(PROJECT_ROOT) HANDOFF_DIR=$(HANDOFF_DIR) WFE_SDC=$(PROJECT_ROOT)/constraints/wfe/func.sdc \
 		LEVEL=$(1) MODE=$(2) CORNER=$(HANDOFF_CORNER_$(3)) HANDOFF_SDC_OUT=$$@ \
-		sta -no_init -no_splash -exit $(HANDOFF_FLOW)/sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 \
+		openroad -no_init -no_splash -exit $(HANDOFF_FLOW)/sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1 \
 		|| { rm -f $$@; tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; exit 1; }
 	grep -E '^(sdc|reference) ' $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log
 endef

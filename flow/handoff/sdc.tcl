@@ -28,6 +28,20 @@ suppress_msg 1212
 foreach liberty [corner_liberty $corner] {
     read_liberty $liberty
 }
+
+# PHYSICAL LIBRARIES
+# The session runs in OpenROAD with every LEF read, as sign-off's own timing
+# sessions do, so that the helper leaves the macros and the partitions out
+# of the registers whose mean clock arrival the budgets count from. Read in a
+# timer without LEF (R14, R17), it counted them in and named, at shift SS, a
+# reference register some 2 ps off the one that sign-off names.
+if {[info commands ::ord::get_db] eq ""} {
+    error "the constraint session needs OpenROAD, to read the LEF views"
+}
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
 read_verilog $handoff_dir/$level/$level.v
 link_design $level
 read_spef $handoff_dir/$level/${level}_$tag.spef
