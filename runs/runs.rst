@@ -311,3 +311,53 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.5%
      - layouts bit for bit R14's; every figure and own check as in R14; the sdc tool rows still true (722f617)
+   * - R16
+     - wfe
+     - routed; judged after the tree; sign-off's timing sessions stopped at the first channel reference
+     - func SS +20.9 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - channel budgets against both references (partition pin or top's own scan_clk registers, and partition registers); 2,798 hold buffers at the tree (R13: 2,740); 4,326 HB cells on the response inputs, set by func FF (a431093)
+   * - R16b
+     - wfe
+     - routed, flow only
+     - func SS +24.3 (flow)
+     - 0
+     - +10.0 (flow, FF)
+     - 0
+     - 0
+     - n/a
+     - response port buffers as HB4, kept from resizing: 4,025 HB cells on the response inputs (-301, -8.2 um2), whole top +0.42 uW HB leakage; not adopted (e5e4b90 with an uncommitted change to flow/wfe/place.tcl)
+   * - R17
+     - both
+     - clean make signoff: wfe_chan PASS; the top failed electrical on 4 scan_mode pins and was stopped
+     - func SS +23.6 (sign-off session)
+     - 0
+     - +6.1 (func and shift FF, sign-off session)
+     - 0
+     - 0
+     - 54.5%
+     - layouts bit for bit R16's; every own check passes; flat setup +14.5, hold +3.6, pcN_req_ready +120.0; top checks reached all pass but electrical (e5e4b90)
+   * - R17s
+     - wfe
+     - signoff --only sdc on R17's layouts: 32 of 32, the four channel items included
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the 1.1 tool rows withdrawn; signoff/pending empty (e5e4b90)
+   * - R18e
+     - wfe
+     - signoff --only electrical,slack on the repaired top: 13 of 13, 42 of 42
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - the ECO stage repairs the scan_mode tree with its case lifted: 4 violators in each mode, 28 cells added, 34 resized (d2a358f)
