@@ -9,14 +9,14 @@ design's own hazards), recomputed its budgets and reported only the faults
 they could show with a failing case.
 
 Every fix below is now in the specification, under the section named in
-brackets, with the figures as built. The statuses name the release run R14
-of release 1.1, made by ``make signoff`` from a clean checkout of commit
-57cac0d, with the project's own mutant and probe benches run on the same
+brackets, with the figures as built. The statuses name the release run R18
+of release 1.2, made by ``make signoff`` from a clean checkout of commit
+d2a358f, with the project's own mutant and probe benches run on the same
 commit. Bench runs
 are named by their ``+test=`` value and runs by their ID in the run table. A row passes when everything that
 covers it has run and passed. Otherwise it stays open, and the status says
 what is missing. Rows H-1 and H-2 are findings of the review of release
-1.0, and their statuses name the runs of release 1.1.
+1.0, and their statuses name the runs of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
      - sign-off ``gatesim`` from all ones and random starts, ``abort``, the
        merge model
      - passes: ``abort``, the merge model (M1) and sign-off ``gatesim`` at
-       both levels from all ones and random starts (R14)
+       both levels from all ones and random starts (R18)
    * - DR-2
      - PC0 at 80 ns has about 64 requests in its controller when
        ``core_rst_n`` pulses, and a channel side reset with the core would let
@@ -51,7 +51,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        landing beats until the count is zero before it clears. (Flush and
        reset)
      - ``reset_core``, ``abort``, the reorder model
-     - passes (R14, M2)
+     - passes (R18, M2)
    * - DR-3
      - One beat landing 16 places late stalls a head that passes one slot per
        channel cycle, the head then lags 16 slots for as long as the channel
@@ -68,10 +68,10 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
      - the head and reader assertions in every bench run, ``workload``
        (spread 16) included, the reorder model, the bench's end-to-end
        measurement (``make bench-probes``)
-     - passes: the assertions hold in every bench run (R14), the reorder
+     - passes: the assertions hold in every bench run (R18), the reorder
        model passes (M2), and the probe build of the bench times every beat
        of ``workload`` (skewed latency) and ``handshake`` from landing to use
-       in the dot product, worst 7.50 ns against 9.75 ns (R14)
+       in the dot product, worst 7.50 ns against 9.75 ns (R18)
    * - DR-4
      - (2,900 + 2,680) / (120 x 86) = 54.1% before taps, about 2,900 hold
        buffers at the register-file pins and 8 to 24% growth from scan to
@@ -82,9 +82,9 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        (Floorplan)
      - floorplan rule check (utilization) on the placed partition in CI,
        placement of both levels, sign-off ``placement``
-     - passes: the rule check on the placed partition (52.8%, R14), and
+     - passes: the rule check on the placed partition (52.8%, R18), and
        sign-off ``placement`` on the routed partition at 54.5% in the frozen
-       outline (R14)
+       outline (R18)
    * - DR-5
      - A one-cycle done pulse at the core edge at 1,000 ns is high until
        1,001 ns, ``cfg_clk`` samples it at 1,000 ns (old value) and 1,002 ns
@@ -95,7 +95,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        returned, and a set in the same cycle wins. (Scheduler and register
        file)
      - ``status``
-     - passes (R14)
+     - passes (R18)
    * - DR-6
      - ``ch_rst_n3`` mid-job, with partition 3's command queue full and no
        scheduler credit left, either loses that credit for good if the queue
@@ -106,7 +106,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        queues, accumulators, partial-sum ports, merge queues and banks), and
        it ends when every partition reports idle. (Flush and reset)
      - ``reset_channel``
-     - passes (R14)
+     - passes (R18)
    * - DR-7
      - ``ch_rst_n3`` falls while ``ch_clk3`` is stopped, so no channel flop
        takes its synchronous reset, while the core side resets and leaves
@@ -118,7 +118,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        side stays in reset for eight channel cycles after its synchronizer
        releases. (Flush and reset)
      - ``clock_stop``, the reorder model
-     - passes (R14, M2)
+     - passes (R18, M2)
    * - DR-8
      - A result beat carries eight rows and leaves after the eighth is
        released, long after every channel beat of its first row was
@@ -132,7 +132,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        under sign-off ``faults``
      - passes: ``workload`` passes, and its landing check fails at 747.9 ns
        ("result beat 0 presented with only 7 rows landed") with the planted
-       fault under sign-off ``faults`` (R14)
+       fault under sign-off ``faults`` (R18)
    * - DR-9
      - With ``req_ready`` registered, request B shown in cycle 5, when the
        controller drops ready, is taken as accepted on the cycle-4 copy, so
@@ -142,7 +142,7 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        which leaves 1,250 - 560 - 40 = 650 ps for ``req_ready``. (Timing
        budgets)
      - ``handshake``
-     - passes (R14)
+     - passes (R18)
    * - DR-10
      - With ``core_clk`` at the middle of the long leg's north edge (x about
        650 um), PC0's clock pin is about 625 um away, and 280 to 500 ps of
@@ -154,8 +154,8 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        wire's RC, split 300 ps top and 300 ps partition. (Floorplan, Timing
        budgets)
      - own insertion and skew script on the routed hierarchy
-     - passes: 417.8 to 455.7 ps across both levels, skew 37.9 ps at SS, and
-       cfg_clk within that window (R14, ``check-clocks``)
+     - passes: 418.6 to 457.8 ps across both levels, skew 39.2 ps at SS, and
+       cfg_clk within that window (R18, ``check-clocks``)
    * - DR-11
      - With clock and reset pins on the north edge, ``ch_clk0`` would run
        about 320 um to PC0's south edge through its mux, close to the 350 ps
@@ -166,9 +166,9 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
        N's south-edge pin group. (Floorplan)
      - floorplan rule check (pin sides) on the placed top, own ``ch_clk``
        insertion script
-     - passes: the pin-side check on both placed levels (R14), and
-       ``ch_clk`` from each top pin reads 181.8 to 202.8 ps, skew 20.4 ps at
-       SS (R14, ``check-clocks``)
+     - passes: the pin-side check on both placed levels (R18), and
+       ``ch_clk`` from each top pin reads 181.9 to 202.9 ps, skew 20.4 ps at
+       SS (R18, ``check-clocks``)
    * - DR-12
      - A partition's own drop is about 0.2%, while the top grid at the
        partitions' power density (about 3 W/mm2) reads 1.5 to 2.4% with spread
@@ -178,8 +178,8 @@ what is missing. Rows H-1 and H-2 are findings of the review of release
      - 0.5% for the partition and 2.5% for the top, with each bump given as
        source points along the straps under its pad. (Layers and power)
      - sign-off ``ir`` at both levels
-     - passes: the partition at 0.43% (R14), the top at 1.49% VDD and
-       1.73% VSS (R14) with 2 um M8 and M9 straps every 6 um for each rail
+     - passes: the partition at 0.43% (R18), the top at 1.49% VDD and
+       1.72% VSS (R18) with 2 um M8 and M9 straps every 6 um for each rail
 
 Cases from a second review
 --------------------------
@@ -209,7 +209,7 @@ and already handled means that the design needed none.
        channel side reports its flush complete only with no request shown and
        every accepted request answered. (Request FIFO, Flush and reset)
      - ``abort``
-     - already handled, and ``abort`` passes (R14)
+     - already handled, and ``abort`` passes (R18)
    * - C-2
      - Rows that an aborted job leaves in the result packer must not reach
        the next job's result stream, and the abort withdrew a result beat
@@ -220,7 +220,7 @@ and already handled means that the design needed none.
        ``res_ready`` takes it, the flush waits for it, and it sets no DONE.
        (Merge, and Aborts and resets in Interface)
      - ``handshake``, ``abort``
-     - fixed (R9), and both pass (R14)
+     - fixed (R9), and both pass (R18)
    * - C-3
      - A next job's activation load could overwrite the activation vector
        while the last beats of the job before were still being multiplied.
@@ -231,7 +231,7 @@ and already handled means that the design needed none.
        of the earlier job is left to read. (Streams and handshakes in
        Interface)
      - ``slices``
-     - already handled, and ``slices`` passes (R14)
+     - already handled, and ``slices`` passes (R18)
    * - C-4
      - With one head over pairs of slots a landed even beat waited for its odd
        neighbour, up to 20 ns when the neighbour was the beat 16 places late,
@@ -244,7 +244,7 @@ and already handled means that the design needed none.
      - the head and reader assertions in every bench run, the reorder model,
        ``make bench-probes``
      - fixed (R9). The assertions hold in every run and the worst landing to
-       use is 7.50 ns (R14), and the model passes (M2)
+       use is 7.50 ns (R18), and the model passes (M2)
    * - C-5
      - ``core_clk`` reaches the top's registers, the stream port registers
        among them, 399.2 to 411.5 ps after its pin at SS (R10). With the
@@ -257,7 +257,7 @@ and already handled means that the design needed none.
        arrival. (Timing budgets, and Clock arrival at the ports in
        Interface)
      - sign-off slack on the routed top, ``check-clocks``
-     - already handled, and both pass (R14)
+     - already handled, and both pass (R18)
    * - C-6
      - A START written during the bank sweep after a core reset or abort, or
        during the core reset itself. In the reset it was lost with no
@@ -270,7 +270,7 @@ and already handled means that the design needed none.
        file, and Registers in Interface)
      - ``reset_core`` (a START and an EVENTS write in the core reset, and a
        START swept across the fall of ``core_rst_n``), ``registers``
-     - fixed (R9), and both pass with the new cases (R14)
+     - fixed (R9), and both pass with the new cases (R18)
    * - H-1
      - The hand-off constraints of release 1.0 sourced the sign-off tool's
        helper at its install path for the reference points of the port
@@ -293,4 +293,4 @@ and already handled means that the design needed none.
        latest layout and the block's measured size against the requirements'
        estimate, which is missed. (Levels)
      - the plan and the README's open items
-     - fixed (R13, figures of R14)
+     - fixed (R13, figures of R18)

@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-.. |run| replace:: R14
-.. |commit| replace:: 57cac0d
+.. |run| replace:: R18
+.. |commit| replace:: d2a358f
 
 The block ``wfe`` is handed to the chip top as one hard macro: an L-shaped
 ASAP7 layout that contains eight copies of the partition ``wfe_chan``, two
@@ -12,11 +12,13 @@ ports and their behaviour are given in the interface specification, and the
 figures below marked (|run|, commit |commit|) come from the release run
 that the hand-off views were made from.
 
-This note describes release 1.1, run R14 at commit 57cac0d: its channel
-budgets count from the partitions' registers, and its constraints are handed
-off as plain SDC. R14 rebuilt the layout of R13 (commit 1648b21) bit for
-bit, so figures of R13 that the R14 record does not repeat hold for it too.
-What changes for the chip from release 1.0 is listed at the end.
+This note describes release 1.2, run R18 at commit d2a358f: its channel
+budgets hold against both the partitions' clock pins and their registers,
+and its constraints are handed off as plain SDC. The hand-off views were
+written from R18's databases by the hand-off scripts of commit 5176660,
+which differ from d2a358f's only in reading every LEF view in the
+constraint sessions. What changes for the chip from releases 1.1 and 1.0 is
+listed at the end.
 
 Views
 -----
@@ -70,9 +72,9 @@ compares the worst slack of each
 mode with the sign-off figures of the same layout. It also loads every GDS
 and LEF, and checks that no shape of the top reaches into the notch. Any
 error, or a slack difference over 10 ps, fails it. On the |run| layouts
-the worst setup and hold slack of both modes at SS and FF read within 0.3 ps
-of sign-off, except hold at ``shift`` SS, 2.3 ps below it (commit
-|commit|).
+the worst setup and hold slack of both modes at SS and FF read within
+0.05 ps of sign-off's (the hand-off of commit 5176660; with the constraint
+sessions of 1.1, hold at ``shift`` SS had read 2.3 ps below sign-off's).
 
 Outline
 -------
@@ -166,7 +168,7 @@ every bump as three points along each such strap under its pad.
 The static IR-drop limit of 3% per rail is split between the levels, because
 their drops add: 2.5% for the top, whose grid carries the whole block's
 current from the bumps, and 0.5% for the partition. At sign-off the top read
-1.73% and the partition 0.43% (|run|, commit |commit|). The chip's own drop
+1.72% and the partition 0.43% (|run|, commit |commit|). The chip's own drop
 to the bumps is not part of either share.
 
 Clocks
@@ -192,9 +194,9 @@ arrivals, as sign-off's clocks check measured them, were:
 =========  ============  ============  ============
 Corner     ``core_clk``  ``cfg_clk``   ``scan_clk``
 =========  ============  ============  ============
-SS         404 ps        414 ps        750 ps
-TT         300 ps        303 ps        565 ps
-FF         242 ps        238 ps        460 ps
+SS         404 ps        415 ps        750 ps
+TT         300 ps        304 ps        565 ps
+FF         241 ps        239 ps        461 ps
 =========  ============  ============  ============
 
 (|run|, commit |commit|)
@@ -206,36 +208,35 @@ FF         242 ps        238 ps        460 ps
   pins. Any offset there comes out of the slack of those paths, beyond the
   setup uncertainty of 30 ps on ``core_clk`` and 60 ps on ``cfg_clk`` and the
   hold uncertainty of 10 ps. Hold binds: at FF the paths from ``core_clk`` to
-  ``cfg_clk`` keep 15.7 ps and those the other way 9.7 ps (|run|, commit
+  ``cfg_clk`` keep 14.1 ps and those the other way 12.4 ps (|run|, commit
   |commit|, timed from the delivered views), so ``cfg_clk`` must reach its
-  pin no more than 15 ps after ``core_clk`` and no more than 9 ps before
+  pin no more than 14 ps after ``core_clk`` and no more than 12 ps before
   it.
 - Each ``ch_clkN`` comes from the PHY of its channel's controller and is
   asynchronous to ``core_clk`` and to the other channels. Its registers all
-  stand inside partition ``N``, and the channel budgets count from their mean
-  arrival, as the stream budgets do for ``core_clk`` (see Port budgets). The
-  chip balances ``ch_clkN`` as it does ``core_clk``: its tree must take the
-  block's insertion from the ``ch_clkN`` pin to the partition's registers as
-  the sink latency of the pin, so that the edge which launches the PHY's
-  data reaches the PHY's registers when the block's edge reaches its own.
-  The insertion is the arrival at the partition's clock pin, through the
-  top's scan mux and pin driver, plus the partition's own tree:
+  stand inside partition ``N``. Since 1.2 the channel budgets hold against
+  two points at once (see Port budgets): the partition's clock pin, reached
+  from the ``ch_clkN`` pin through the top's scan mux and pin driver, and
+  the partition's registers, past its own tree. The chip may therefore
+  balance ``ch_clkN`` either way. Balanced at the partition pin, the PHY's
+  edge reaches the PHY's registers when the block's reaches the partition
+  pin; balanced at the registers, as the stream budgets are for
+  ``core_clk``, its tree takes the block's whole insertion as the sink
+  latency of the pin. Any balance between the two serves as well. The two
+  arrivals past the ``ch_clkN`` pin, midway between early and late:
 
   ======  =========================  =============  =================
   Corner  Pin to ``u_chanN/ch_clk``  Partition      Pin to registers
   ======  =========================  =============  =================
-  SS      65.7 to 66.2 ps            86.5 ps        152.2 to 152.7 ps
-  TT      47.3 to 47.7 ps            65.0 ps        112.3 to 112.7 ps
+  SS      65.8 to 66.5 ps            86.5 ps        152.3 to 153.0 ps
+  TT      47.4 to 47.7 ps            65.0 ps        112.4 to 112.7 ps
   FF      36.7 to 36.9 ps            53.3 ps        90.0 to 90.2 ps
   ======  =========================  =============  =================
 
-  (|run|, commit |commit|, over the eight channels, from
-  the hand-off's constraint sessions.) A chip whose PHY is clocked
-  from the same source without that balance must take the difference out
-  of the PHY's own budget: data launched at the PHY's clock edge then reaches
-  the block that much earlier than the budgets assume, which costs the
-  block's hold, and is sampled that much later, which the PHY's setup must
-  absorb.
+  (|run|, commit |commit|, over the eight channels, as sign-off's own timing
+  sessions read the top's constraints.) A chip that balances ``ch_clkN`` to
+  neither point must keep its offset from the nearer one out of the PHY's
+  own budget.
 - ``scan_clk`` reaches every register through the scan clock muxes when
   ``scan_mode`` is 1. The scan budgets count from its mean arrival at the
   registers, as given above.
@@ -248,21 +249,28 @@ with 4 fF, and every minimum delay is 0 ps. Each budget counts from the mean
 arrival of the port's clock at the registers behind the port. The project's
 constraints take that point from the sign-off helper's ``at_mean_arrival``,
 which names the register whose clock arrival is nearest the mean over the
-clock's registers at every corner; where the registers stand inside a
-partition, they count from the partition's clock pin plus the partition's
-own mean arrival past it. The delivered constraints carry both resolved.
-Before the tree is built the budgets count from the clock's edge.
+clock's registers at every corner. The channel ports, whose registers all
+stand inside a partition, hold against two points at once, each check
+counting from the one that is pessimistic for it: input maximums from the
+later, input minimums from the earlier, output maximums before the next edge
+of the earlier and output minimums from the later. In ``func`` mode the two
+are the partition's clock pin and its registers (the pin plus the
+partition's own mean arrival past it); in ``shift`` mode the partition's
+registers and the mean ``scan_clk`` arrival at the top's own registers,
+which lies the later at every corner. The delivered constraints carry every
+point resolved. Before the tree is built the budgets count from the clock's
+edge.
 
 ====================  ============  ==========  ===========  =============================================
 Ports                 Clock         Input (ps)  Output (ps)  Counted from
 ====================  ============  ==========  ===========  =============================================
-``pcN_rsp_*``         ``ch_clkN``   560                      mean ``ch_clkN`` arrival at partition N's
-                                                             registers
+``pcN_rsp_*``         ``ch_clkN``   560                      partition N's clock pin and its registers,
+                                                             whichever is stricter for the check
 ``pcN_req_*``         ``ch_clkN``   560         550          the same
 ``act_*``, ``res_*``  ``core_clk``  500         500          mean ``core_clk`` arrival at port registers
 ``axil_*``            ``cfg_clk``   800         800          mean ``cfg_clk`` arrival at port registers
-channel N and scan    ``scan_clk``  4,000       4,000        mean ``scan_clk`` arrival at partition N's
-chain 2N (shift)                                             channel registers
+channel N and scan    ``scan_clk``  4,000       4,000        partition N's channel registers and the top's
+chain 2N (shift)                                             own registers, whichever is stricter
 other ports (shift)   ``scan_clk``  4,000       4,000        mean ``scan_clk`` arrival at the top's
                                                              registers
 resets                own clock     0                        pin edge, 800 ps to each synchronizer
@@ -271,13 +279,17 @@ resets                own clock     0                        pin edge, 800 ps to
 The request input is ``pcN_req_ready``.
 
 In the delivered top constraints a channel input reads, for example at SS,
-``set_input_delay 646.5 -max`` and ``86.5 -min`` against
-``-reference_pin u_chan0/ch_clk``, and a request output ``463.5 -max`` and
-``-86.5 -min``: the budgets of 560, 0, 550 and 0 ps moved by the
-partition's own 86.5 ps past its pin. Inside the partition the channel
-ports count from the same mean ``ch_clk`` arrival, and its core-side ports
-(450 ps) from the mean ``core_clk`` arrival there, so both levels and flat
-timing count the channel budgets from one point.
+``set_input_delay 646.5 -max`` and ``0 -min`` against
+``-reference_pin u_chan0/ch_clk``, and a request output ``550 -max`` and
+``-86.5 -min``: the budgets of 560 and 0 ps on the inputs counted from the
+partition's registers and its pin, and those of 550 and 0 ps on the outputs
+from its pin and its registers, the partition's own 86.5 ps past its pin
+lying between them. In ``shift`` mode at SS the same input reads
+``4110.8 -max`` and ``86.5 -min``, and the output ``3913.5 -max`` and
+``-110.8 -min``, the top's own ``scan_clk`` registers lying 110.8 ps past
+``u_chan0``'s pin. Inside the partition the channel ports count from its
+mean ``ch_clk`` arrival, and its core-side ports (450 ps) from the mean
+``core_clk`` arrival there.
 
 Resets
 ------
@@ -343,49 +355,89 @@ Chains        Clock         Registers per chain  Output
 Delay cells on the top's inputs
 -------------------------------
 
-The top carries hold and delay cells (HB*) on its inputs, most of them on the
-response inputs. In release 1.0 the top's channel budgets counted from the
-``ch_clkN`` pin edge, while the partition's registers take that edge about
-150 ps later at SS, so each response bit needed that much delay in front of
-the partition pin. Since 1.1 the budgets count from the partition's
-registers, and the functional mode needs none. What remains is set by the
-``shift`` mode at FF: there the partition's clock pin, from which the channel
-ports count in that mode too, sits at the end of some 400 ps of scan clock
-path, whose early and late arrivals the 5% derates put some 50 ps apart, so
-a response input with its 0 ps minimum delay needs about 25 ps more than
-its wire and port buffer. The cells are real in the netlist and the GDS, and
-the chip must keep them.
+The top carries hold and delay cells (HB*) on its inputs, most of them on
+the response inputs. In release 1.0 the top's channel budgets counted from
+the ``ch_clkN`` pin edge alone, while the partition's registers take that
+edge about 150 ps later at SS, so each response bit needed that much delay
+in front of the partition pin. Release 1.1 counted them from the partition's
+registers alone, and its response inputs' cells were set by the ``shift``
+mode at FF, where the partition pin sits at the end of some 400 ps of scan
+clock path whose early and late arrivals the 5% derates put some 50 ps
+apart. Since 1.2 the input minimums count from the earlier of the pin and
+the registers, so in ``func`` mode each response input again needs, at FF,
+the partition's own 53.3 ps past its pin before it meets hold, which now
+sets its cells; the repair meets it with one more cell behind each input's
+port buffer (2,214 cells on 2,112 inputs: 1,487 HB4, 609 HB3, 16 HB2 and 102
+HB1), where 1.0 needed about two. The cells are real in the netlist and the
+GDS, and the chip must keep them.
 
-===================  ======  ==============  ===============  ===============  ===============
-Inputs               Ports   With cells      HB cells         um2              Leakage (uW)
-                             1.0 / 1.1       1.0 / 1.1        1.0 / 1.1        1.0 / 1.1
-===================  ======  ==============  ===============  ===============  ===============
-``pcN_rsp_*``        2,112   2,112 / 2,112   6,622 / 4,238    558.0 / 306.4    2.742 / 1.859
-``pcN_req_ready``    8       8 / 8           25 / 8           2.1 / 0.6        0.010 / 0.003
-``act_*``            257     44 / 45         54 / 52          3.2 / 3.0        0.188 / 0.173
-``res_ready``        1       1 / 1           3 / 3            0.3 / 0.3        0.001 / 0.001
-``axil_*``           65      22 / 19         30 / 25          1.8 / 1.5        0.029 / 0.022
-``scan_*``           21      11 / 10         36 / 54          2.2 / 3.2        0.068 / 0.215
-clocks and resets    20      9 / 9           11 / 10          0.6 / 0.6        0.019 / 0.014
-All inputs           2,484   2,207 / 2,204   6,781 / 4,390    568.2 / 315.6    3.059 / 2.288
-Whole top                                    9,843 / 7,384    755.7 / 498.5    7.031 / 5.973
-===================  ======  ==============  ===============  ===============  ===============
+===================  ======  =====================  ========================  ========================  =======================
+Inputs               Ports   With cells             HB cells                  um2                       Leakage (uW)
+                             1.0 / 1.1 / 1.2        1.0 / 1.1 / 1.2           1.0 / 1.1 / 1.2           1.0 / 1.1 / 1.2
+===================  ======  =====================  ========================  ========================  =======================
+``pcN_rsp_*``        2,112   2,112 / 2,112 / 2,112  6,622 / 4,238 / 4,326     558.0 / 306.4 / 335.3     2.742 / 1.859 / 1.884
+``pcN_req_ready``    8       8 / 8 / 8              25 / 8 / 8                2.1 / 0.6 / 0.7           0.010 / 0.003 / 0.003
+``act_*``            257     44 / 45 / 61           54 / 52 / 73              3.2 / 3.0 / 4.3           0.188 / 0.173 / 0.216
+``res_ready``        1       1 / 1 / 1              3 / 3 / 3                 0.3 / 0.3 / 0.3           0.001 / 0.001 / 0.001
+``axil_*``           65      22 / 19 / 20           30 / 25 / 27              1.8 / 1.5 / 1.6           0.029 / 0.022 / 0.037
+``scan_*``           21      11 / 10 / 11           36 / 54 / 55              2.2 / 3.2 / 3.4           0.068 / 0.215 / 0.064
+clocks and resets    20      9 / 9 / 9              11 / 10 / 11              0.6 / 0.6 / 0.6           0.019 / 0.014 / 0.006
+All inputs           2,484   2,207 / 2,204 / 2,222  6,781 / 4,390 / 4,503     568.2 / 315.6 / 346.2     3.059 / 2.288 / 2.210
+Whole top                                           9,843 / 7,384 / 7,917     755.7 / 498.5 / 554.6     7.031 / 5.973 / 5.560
+===================  ======  =====================  ========================  ========================  =======================
 
-(1.0: R12, commit ae459d4; 1.1: |run|, commit |commit|. Area and leakage
-from the kit's TT Liberty, leakage as the mean over input states.)
+(1.0: R12, commit ae459d4; 1.1: R14, commit 57cac0d; 1.2: |run|, commit
+|commit|. Area and leakage from the kit's TT Liberty, leakage as the mean
+over input states.)
 
 Each response input's first HB cell is its port buffer, placed before any
-repair, so the repair's own cells on those inputs fell from 4,510 to 2,126.
-Timed from the delivered views, the response inputs keep 427.0 ps of setup
-slack at SS and 56.4 ps of hold slack at FF in ``func`` mode, and
-``pcN_req_ready`` keeps 169.7 ps of setup slack at SS (R13). Timed flat,
-with the partition's own input path to the register that uses it, the
-tightest ``pcN_req_ready`` keeps +132.2 ps, against +2.3 ps in 1.0. The
-partition itself puts three HB cells (about 230 ps at SS) in front of its
+repair. Timed from the delivered views, the response inputs keep 414.6 ps
+of setup slack at SS and 9.2 ps of hold slack at FF in ``func`` mode, and
+17.4 ps of hold at FF in ``shift`` mode; ``pcN_req_ready`` keeps 148.7 ps of
+setup slack at SS (|run|). Timed flat, with the partition's own input path
+to the register that uses it, the tightest ``pcN_req_ready`` keeps
++121.1 ps, against +2.3 ps in 1.0 and +132.2 ps in 1.1.
+
+The partition itself puts three HB cells (about 230 ps at SS) in front of its
 request address and tag registers, on the path that ``req_ready`` selects:
 they hold the ``shift``-mode crossing from its request FIFO, whose two
 halves take ``scan_clk`` through different pins, at the 120 ps that the
 partition's constraints keep there. They are the partition's and stay.
+
+Changes for the chip from 1.1 to 1.2
+------------------------------------
+
+- The channel budgets hold against both the partition's clock pin and its
+  registers, so the chip may balance ``ch_clkN`` at either point, or
+  anywhere between them (table under Clocks). 1.1 required the balance at
+  the registers: without it, response data that changed at the PHY's edge
+  broke the block's hold by up to the partition's insertion. 1.2 pads its
+  response inputs for that insertion again, as 1.0 did, with one delay cell
+  behind each port buffer (4,326 HB cells on the response inputs, against
+  4,238 in 1.1 and 6,622 in 1.0).
+- The request outputs are valid 550 ps before the next ``ch_clkN`` edge at
+  the partition pin, which comes 86.5 ps (SS) before the edge at the
+  partition's registers that 1.1 counted from; they hold until the edge at
+  the registers, as in 1.1.
+- In ``shift`` mode the channel ports' output minimums count from the mean
+  ``scan_clk`` arrival at the top's own registers, 19 to 37 ps (SS) and
+  15 to 32 ps (FF) after the partition's registers from which 1.1 counted
+  them; the tester's hold on those outputs grows by that much. Their
+  inputs' budgets are unchanged for the tester.
+- The delivered constraints change with these references: a channel input
+  at func SS reads ``646.5 -max`` and ``0 -min``, a request output
+  ``550 -max`` and ``-86.5 -min`` against ``u_chanN/ch_clk`` (see Port
+  budgets). The stream ports' reference registers in ``shift`` mode are now
+  the ones that sign-off names, since the constraint sessions read every
+  LEF view.
+- The window for the ``cfg_clk`` pin against ``core_clk`` moves with the
+  new layout: no more than 14 ps after and 12 ps before, against 15 ps and
+  9 ps in 1.1 (hold at FF between the two clocks, read back from the
+  delivered views).
+- The top's layout is new from the clock tree on: it places 34,112 cells against 33,592, of
+  which 7,917 are HB cells against 7,384, and its own cells draw 16.57 mW of
+  TT workload power against 16.59 mW (|run|). The
+  outline, pins, power grid, placement and partition layout are unchanged.
 
 Changes for the chip from 1.0 to 1.1
 ------------------------------------
@@ -408,7 +460,7 @@ Changes for the chip from 1.0 to 1.1
   delivered views).
 - The top's layout is new: 2,459 fewer HB cells, 33,592 placed cells at the
   top against 35,980, and 0.42 mW less TT workload power in the top's own
-  cells (16.59 against 17.01 mW; |run|).
+  cells (16.59 against 17.01 mW; R14).
   The outline, pins, power grid and partition layout are unchanged.
 
 Estimates

@@ -38,14 +38,14 @@ Levels
      - ``wfe``
      - one
      - 15,055
-     - 33,592
+     - 34,112
      - 2 x fakeram7_256x34 (merge banks)
 
-Cell counts are sign-off's, from run R14 (release 1.1): synthesized
+Cell counts are sign-off's, from run R18 (release 1.2): synthesized
 cells without buffers and ties, and placed cells without fill and taps.
 
-The block holds 42 macros (8 x 5 + 2) and 163,928 placed cells
-(8 x 16,292 + 33,592), 118,943 before placement (8 x 12,986 + 15,055). The
+The block holds 42 macros (8 x 5 + 2) and 164,448 placed cells
+(8 x 16,292 + 34,112), 118,943 before placement (8 x 12,986 + 15,055). The
 requirements estimate it at about 206,000 placed cells, 24,000 a partition
 and 14,000 at the top. The partition holds only what its function needs,
 and even at ``LANES`` = 32, the top of the accepted range and the only value
@@ -211,7 +211,7 @@ for its odd neighbour, so each parity now has a head and a Gray count of its
 own. Every data and valid port of the partition is registered inside it. The ready input
 ``req_ready`` is the only exception (see Timing budgets).
 
-On the routed hierarchy of the release run (R14, commit 57cac0d),
+On the routed hierarchy of the release run (R18, commit d2a358f),
 ``check-gray`` times all 32 pointers from the source register to the first
 synchronizer stage. The worst delay is 434.6 ps at SS (an even head) and
 220.6 ps at FF (a read pointer), against 800 ps, and the worst bit-to-bit
@@ -1298,7 +1298,8 @@ the top's estimate P + A, which must lie within 10 ps, and it prints E and L
 as the top takes them beside sign-off's point and the flat mean. On the R13
 and R14 layouts the flat mean and P + A differed by 5.2 ps at SS (156.9 ps
 flat, 65.2 + 86.5 ps at the top) and 2.6 ps at FF (91.9 ps flat, 36.0 +
-53.3 ps), the same for all eight channels. The partition's figure is taken
+53.3 ps), the same for all eight channels; on R18's, by 5.1 to 5.2 ps at SS
+and 2.6 to 2.7 ps at FF, in both modes. The partition's figure is taken
 with a sharp clock edge at its pin, while the top's driver gives the pin a
 slew of about 20 ps, which delays the partition's first clock buffer a
 little. Its bad case gives the partition's arrival as zero, that is the pin

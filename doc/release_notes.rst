@@ -2,6 +2,137 @@
 Release notes
 =============
 
+Release notes, 1.2
+==================
+
+Release 1.2 brings the top back to ``SIGNOFF PASS`` with nothing pending,
+with the RTL, the outline, the partition's layout and the port names
+unchanged: the partition ``wfe_chan`` at 113.94 x 84.78 um placed eight
+times in the top ``wfe``, an L of 992.088 x 258.12 um with 42 SRAM macros,
+in ASAP7 at a 1.0 GHz core clock.
+
+Release 1.2 is commit d2a358f. Run R18 built it with one ``make signoff``
+from a clean checkout and an empty build folder: both levels from their
+sources to GDS, both whole sign-off runs and every own check.
+Both levels ended ``SIGNOFF PASS`` and every own check passed, and
+sign-off's release bars passed at both levels on the same layouts (R18r). ``signoff/pending`` is empty. The figures below are R18's,
+and every one of them was made from that commit, except where another run
+is named.
+
+What changed
+------------
+
+- Every channel budget at the top holds against two references at once,
+  each check counting from the one that is pessimistic for it: input
+  maximums from the later, input minimums from the earlier, output maximums
+  before the next edge of the earlier, output minimums from the later. In
+  ``func`` mode the two are the partition's clock pin, which sign-off reads
+  at the top, and the partition's channel registers, which flat timing
+  reads; in ``shift`` mode the mean ``scan_clk`` arrival at the top's own
+  registers and the partition's channel registers. The values (560 ps in,
+  550 ps out, 0 ps minimum, 4,000 ps in ``shift`` mode) are the specified
+  ones; only the reference moved, each time to the stricter side. The
+  partition's part comes from its build, as in 1.1. The four ``sdc`` items
+  that 1.1 left open pass (R17s), and the ``tool:`` rows are withdrawn.
+- The response inputs' hold cells are set again by ``func`` mode at FF,
+  where each input needs the partition's own 53.3 ps past its pin before it
+  meets hold: 4,326 HB cells (335.3 um2, 1.884 uW leakage at TT) against
+  1.1's 4,238 (306.4 um2, 1.859 uW) and 1.0's 6,622 (558.0 um2, 2.742 uW),
+  of which 2,112 are the port buffers.
+- The layout flow lifts the case analysis on ``scan_mode`` while its ECO
+  stage repairs, and its final stage checks, the slew and capacitance of
+  that static net's tree: the timer gives a net under case analysis no
+  slew, and R17's top failed sign-off's electrical check on four such pins.
+- The channel references are measured as the constraints are read, with
+  each mode's case analysis already in place, and the flow reads the
+  constraints with the tree built only after the wires are estimated or
+  extracted.
+- ``check-flat`` compares the partition's channel registers, measured flat,
+  with the top's estimate of them in both modes, and prints the earlier and
+  later references that the top counts from.
+- The hand-off's constraint sessions read every LEF view, as sign-off's
+  do, so the delivered plain SDC names the same reference registers as
+  sign-off; the 2.3 ps read-back gap of 1.1 at shift SS is gone (commit
+  5176660, after the release commit; it changes only the hand-off). 
+  ``make handoff HANDOFF_RUN=R18`` wrote the same 38 views as 1.1 from the
+  R18 databases, and the top timed again from them alone read the worst
+  setup and hold of both modes at SS and FF within 0.05 ps of sign-off.
+
+Signed off
+----------
+
+- ``wfe_chan``: ``SIGNOFF PASS`` in R18 (28 passed), every check in both
+  modes at SS, TT and FF, and in the release run R18r (29 passed). The
+  layout is 1.0's, bit for bit: setup +48.3 ps, hold +9.4 ps, IR drop
+  0.43%, 16,292 cells, 54.5% of the frozen outline, 43.5 mW at TT.
+- ``wfe``: ``SIGNOFF PASS`` in R18 (30 passed) and in the release run R18r
+  (31 passed, the record of 1.1's figures within its bounds): every check in both modes at SS, TT and FF, the
+  partition by its Liberty views, ``sdc`` with all 32 items. Setup +23.9 ps
+  (func SS), hold +6.1 ps (FF), IR drop 1.49% VDD and 1.72% VSS,
+  366.57 mW at TT on the workload (an estimate: the SRAM macros' power
+  is estimated), 34,112 placed cells.
+- Own checks on the R18 layouts, all passing: flat timing of both netlists
+  (setup +14.5 ps, hold +3.8 ps; ``pcN_req_ready`` +121.1 ps; the top's
+  estimate of each partition's channel registers within 5.2 ps of their
+  flat mean at SS and 2.7 ps at FF, in both modes), clock insertion and
+  skew (core_clk 418.6 to 457.8 ps, skew 39.2 ps at SS; ch_clkN 181.9 to
+  202.9 ps, skew 20.4 ps), the 32 Gray pointers on the routed hierarchy
+  (434.6 ps, skew 30.1 ps at SS; 220.6 ps, skew 14.0 ps at FF), scan shift
+  through all 18 chains (29,872 flops), the SLVT share (6.7%), the
+  four-state reset check, the floorplan rules and the equivalence proof of
+  the routed partition netlist. Each bad case failed as it must.
+- Function, in R18: bench, coverage, mutants, gate simulation and the
+  planted release fault at both levels, as in 1.1. The workload run with
+  one pseudo-channel 40 ns slower sustains 201.1 GB/s on the RTL and on both
+  gate netlists, against 194.56 GB/s. Every beat goes from landing to use
+  in at most 7.50 ns, against 9.75 ns. The project's mutant check catches
+  all four mutants that the ports cannot show.
+
+Worse than 1.1
+--------------
+
+Each with its cause; the R18 record gives the paths.
+
+- The top's hold, +8.4 to +6.1 ps: a scan hop between two of the top's own
+  registers at FF, which the flow met at its 10 ps repair margin and
+  sign-off's extraction reads 3.9 ps lower; the channel rule does not touch
+  it.
+- HB cells in the whole top, 7,384 to 7,917 (554.6 um2 against 498.5, but
+  5.560 uW of leakage against 5.973): 88 more on the response inputs, which
+  the functional minimums counted from the pin ask for, 25 on other inputs
+  and 420 elsewhere from the repair of a layout that is new from the tree
+  on. The top places 34,112 cells against 33,592.
+- Flat hold, +10.1 to +3.8 ps, on a response input at func FF, whose
+  minimum now counts from the partition pin.
+- ``pcN_req_ready``, 132.2 to 121.1 ps flat and 169.3 to 150.0 ps at the
+  top (func SS): its delay cell grew with the functional hold.
+- The request outputs' setup, about 400 to 312 ps at func SS: their
+  maximum counts before the pin's edge, 86.5 ps ahead of the registers'.
+- core_clk skew across both levels, 37.9 to 39.2 ps (limit 100 ps).
+- The ``cfg_clk`` window after ``core_clk``, 15 to 14 ps (before it, 9 to
+  12 ps).
+
+Open
+----
+
+- Each response input carries one delay cell behind its port buffer (2,214
+  on 2,112 inputs), set by ``func`` mode at FF, where it needs the
+  partition's own 53.3 ps past its pin; the kit's largest delay cell does
+  not give that alone. An HB4 port buffer (R16b) saved 301 cells and was
+  not adopted.
+- Two top mutants in sign-off's draw (JOB_CYCLES saturation, a reset
+  synchronizer's first stage without reset) survive its bench, whose
+  mutated netlist has no internal names; the project's mutant check catches
+  both.
+- Sign-off's RTL-to-netlist comparison of the partition leaves 263 of
+  10,383 compare points (dot-product products) to 20,000 random cycles; the
+  project's own proof of the routed partition netlist covers every point.
+- The block has 164,448 placed cells against the requirements' estimate of
+  about 206,000, at 32 lanes, the top of the accepted range; it is not
+  padded to reach the estimate.
+- The SRAM macros have typical-only timing views and estimated power, so
+  paths through them, the IR drop and the power are estimates.
+
 Release notes, 1.1
 ==================
 

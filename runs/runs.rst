@@ -361,3 +361,23 @@ estimates. A record follows for each run that decided something.
      - 0
      - n/a
      - the ECO stage repairs the scan_mode tree with its case lifted: 4 violators in each mode, 28 cells added, 34 resized (d2a358f)
+   * - R18
+     - both
+     - clean make signoff: wfe_chan PASS, wfe PASS, signoff/pending empty
+     - func SS +23.9 (top), +48.3 (partition)
+     - 0
+     - +6.1 (FF), +9.4 (partition FF)
+     - 0
+     - 0
+     - 54.5%
+     - release 1.2: channel budgets against both references; every own check passes; IR 1.49% VDD, 1.72% VSS; 366.57 mW; 7,917 HB cells at the top, 34,112 placed; flat +14.5 / +3.8, pcN_req_ready +121.1; hand-off read back within 0.05 ps (d2a358f; views by 5176660)
+   * - R18r
+     - both
+     - release runs (--release) on the R18 layouts: wfe_chan PASS, wfe PASS
+     - func SS +23.9
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 54.5%
+     - second checkout of d2a358f on R18's build; wfe_chan 29 passed, wfe 31 passed, record read against 1.1's figures and within bounds (d2a358f)

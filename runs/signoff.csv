@@ -1,18 +1,18 @@
 name,figure,value
 wfe,bench_weight_gbps,201.1
-wfe,cell_area_um2,4116.14
+wfe,cell_area_um2,4139.86
 wfe,core_area_um2,253382
 wfe,die_area_um2,256078
 wfe,excepted_endpoints,80
 wfe,exceptions,17
-wfe,hold_slack_ns,0.008439
+wfe,hold_slack_ns,0.006142
 wfe,max_delays_ns,0.8
 wfe,period_ns,1
-wfe,power_mw,366.592
-wfe,setup_slack_ns,0.023679
+wfe,power_mw,366.574
+wfe,setup_slack_ns,0.023914
 wfe,synth_cells,15055
 wfe,timed_endpoints,33877
-wfe,wire_length_um,687923
+wfe,wire_length_um,684989
 wfe_chan,bench_weight_gbps,201.1
 wfe_chan,cell_area_um2,2305.03
 wfe_chan,core_area_um2,9235.26

@@ -7,83 +7,86 @@ partial sums and returns INT32 row results. Eight hardened channel partitions
 (`wfe_chan`) sit in one row under the top (`wfe`), in ASAP7 at a 1.0 GHz core
 clock, with 42 SRAM macros.
 
-![Routed top level](runs/r13_wfe_layout.png)
+![Routed top level](runs/r18_wfe_layout.png)
 
-The picture is the routed top of release 1.1 (run R13, which R14 rebuilt
-bit for bit): the eight partitions along the south edge of the L, the top strip above them with its
+The picture is the routed top of release 1.2 (run R18): the eight
+partitions along the south edge of the L, the top strip above them with its
 buses and the far partitions' retiming stages, the merge banks and stream
 logic in the short leg at the west, and the notch for the network router
 cut out of the north-east. `runs/wfe_chan_layout.png` shows one routed
-partition, and `runs/wfe_layout.png` the top of release 1.0.
+partition, `runs/r13_wfe_layout.png` the top of release 1.1 and
+`runs/wfe_layout.png` that of release 1.0.
 
-**The release is 1.1, commit 57cac0d.** Run R14 is one `make signoff` from
-a clean checkout of that commit with an empty build folder: both levels
-from their sources to GDS, the top's ECO stage included, both whole
-sign-off runs in the `func` and `shift` modes at SS, TT and FF, and every
-own check. It ends with `SIGNOFF PASS wfe_chan` and every own check
-passing. The top ends `SIGNOFF OPEN wfe`: every check passes but four items
-of sign-off's port-budget check (`sdc`), which cannot see the partition
-registers that the channel ports count from since 1.1. Those items stand in
-`signoff/pending` under two rows whose reasons begin `tool:`, and
-`check-flat` stands in for them (see Open items). Sign-off's release bars
-(`signoff run --release`) then passed at the partition and failed at the top
-on the same layouts (run R14r): on those four items, which the bars do not
-allow open, and on the record of the top's cell area, which that run read
-from 1.0's figures before R14 recorded its own (5.6% smaller, the hold cells
-removed). The run record is `runs/r14_release_signoff.rst`. The RTL and
-the outline are frozen.
+**The release is 1.2, commit d2a358f.** Run R18 is one `make signoff` from a
+clean checkout of that commit with an empty build folder: both levels from
+their sources to GDS, the top's ECO stage included, both whole sign-off runs
+in the `func` and `shift` modes at SS, TT and FF, and every own check. It
+ends with `SIGNOFF PASS wfe_chan`, `SIGNOFF PASS wfe` and every own check
+passing, and sign-off's release bars (`signoff run --release`) passed at
+both levels on the same layouts (run R18r). `signoff/pending` is empty. The
+run record is `runs/r18_release_signoff.rst`, and
+`runs/r17_both_references.rst` records the runs that led to it. The RTL, the
+outline and the partition's layout are frozen.
 
-Release 1.1 counts the top's channel budgets from the partitions' channel
-registers instead of the `ch_clkN` pin edge, which removes the hold cells
-that the pin edge put on the channel inputs, and it hands off constraints
-that stand alone, as plain SDC for each mode and corner. Release 1.0
-(commit ae459d4, run R12) was signed off with `SIGNOFF PASS` at both levels;
-the release notes give both. What changed between them:
+Release 1.2 makes every channel budget of the top (`pcN_rsp_*`,
+`pcN_req_ready`, `pcN_req_*` and the channel-side scan ports) hold against
+two references at once: the partition's clock pin in `func` mode, or the
+mean over the top's own `scan_clk` registers in `shift` mode, which is what
+sign-off reads at the top, and the partition's channel registers, which is
+what flat timing reads. Each check counts from the one that is stricter for
+it (Timing plan, Channel reference). Release 1.1 (commit 57cac0d, run R14)
+counted them from the registers alone, and its top ended `SIGNOFF OPEN`,
+with four of sign-off's port-budget items under two `tool:` rows; release
+1.0 (commit ae459d4, run R12) counted them from the pin alone and was signed
+off at both levels. The chip may now balance `ch_clkN` at the partition pin
+or at the partition's registers. What changed between them:
 
-| Figure | 1.0 (R12, ae459d4) | 1.1 (R14, 57cac0d) |
-|---|---|---|
-| HB cells on the response inputs, TT | 6,622, 558.0 um2, 2.742 uW | 4,238, 306.4 um2, 1.859 uW |
-| of which added by hold repair (the rest are the port buffers) | 4,510 | 2,126 |
-| HB cells in the whole top | 9,843, 755.7 um2, 7.031 uW | 7,384, 498.5 um2, 5.973 uW |
-| Placed cells, top and block | 35,980 and 166,316 | 33,592 and 163,928 |
-| Flat setup on `pcN_req_ready` (func SS) | +2.3 ps | +132.2 ps |
-| Flat timing, worst setup and hold | +2.3 ps, +9.3 ps | +8.5 ps, +10.1 ps |
-| Top with the partition's views (sign-off's slack check) | +24.9 ps setup, +5.7 ps hold | +23.7 ps setup, +8.4 ps hold |
-| TT workload power, top's own cells and block (estimate) | 17.01 mW, 367.02 mW | 16.59 mW, 366.59 mW |
+| Figure | 1.0 (R12, ae459d4) | 1.1 (R14, 57cac0d) | 1.2 (R18, d2a358f) |
+|---|---|---|---|
+| Top's sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (four `sdc` items under `tool:` rows) | `SIGNOFF PASS`, nothing pending |
+| Channel budgets count from | the partition's clock pin | the partition's registers | the stricter of the two for each check (in `shift` mode: the top's own `scan_clk` registers and the partition's) |
+| HB cells on the response inputs, TT | 6,622, 558.0 um2, 2.742 uW | 4,238, 306.4 um2, 1.859 uW | 4,326, 335.3 um2, 1.884 uW |
+| HB cells in the whole top | 9,843, 755.7 um2, 7.031 uW | 7,384, 498.5 um2, 5.973 uW | 7,917, 554.6 um2, 5.560 uW |
+| Placed cells, top and block | 35,980 and 166,316 | 33,592 and 163,928 | 34,112 and 164,448 |
+| Flat setup on `pcN_req_ready` (func SS) | +2.3 ps | +132.2 ps | +121.1 ps |
+| Flat timing, worst setup and hold | +2.3 ps, +9.3 ps | +8.5 ps, +10.1 ps | +14.5 ps, +3.8 ps |
+| Top with the partition's views (sign-off's slack check) | +24.9 ps setup, +5.7 ps hold | +23.7 ps setup, +8.4 ps hold | +23.9 ps setup, +6.1 ps hold |
+| TT workload power, top's own cells and block (estimate) | 17.01 mW, 367.02 mW | 16.59 mW, 366.59 mW | 16.57 mW, 366.57 mW |
 
 ## Targets and results
 
-Each figure names its run and the commit that the run was made from. R14 is
-the clean `make signoff` of release 1.1 at 57cac0d; the project's own mutant
-and probe benches ran on the same commit beside it.
+Each figure names its run and the commit that the run was made from. R18 is
+the clean `make signoff` of release 1.2 at d2a358f; the project's own mutant
+and probe benches ran on the same commit beside it, in a checkout of their own.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Weight throughput, workload run with one pseudo-channel at 120 ns | at least 194.56 GB/s | 201.1 GB/s on the RTL and on both gate netlists | R14, 57cac0d |
-| No row released before its eight partial sums | planted fault caught | the bench's landing check fails at 747.9 ns with a row released on its seventh sum | R14, 57cac0d |
-| Landing to use in the dot product | 3 channel + 6 core cycles (9.75 ns) | 7.50 ns worst over every beat of the seven bench runs, the skewed-latency workload included | R14, 57cac0d |
-| Setup, partition | no negative slack | +48.3 ps (func SS) | R14, 57cac0d |
-| Hold, partition | no negative slack | +9.4 ps (FF) | R14, 57cac0d |
-| Setup and hold, top with the partition's views | no negative slack | +23.7 ps setup (func SS, `res_ready`), +8.4 ps hold (shift FF, `act_data`), 42 of 42 slack items | R14, 57cac0d |
-| Flat timing across both levels | no negative slack | setup +8.5 ps (func SS), hold +10.1 ps (func and shift FF); `pcN_req_ready` +132.2 ps | R14, 57cac0d |
-| core_clk insertion and skew across both levels | 600 ps, 100 ps | 417.8 to 455.7 ps, 37.9 ps (SS) | R14, 57cac0d |
-| cfg_clk against core_clk | 100 ps | within core_clk's window, 37.9 ps (SS) | R14, 57cac0d |
-| ch_clk insertion and skew per partition | 350 ps, 80 ps | 181.8 to 202.8 ps, 20.4 ps (SS) | R14, 57cac0d |
-| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R14, 57cac0d |
-| Scan shift through every chain | all 18 chains | 18 chains, 29,872 flops, on the final netlists | R14, 57cac0d |
-| SLVT share of cells | at most 32% | 7.3% of the block (5.7% partition, 13.7% top) | R14, 57cac0d |
-| Outline | frozen | partition 113.94 x 84.78 um (9,659.8 um2), die 992.088 x 258.12 um (256,078 um2) | R14, 57cac0d |
-| Partition utilization | 54% | 54.5% routed | R14, 57cac0d |
-| Plain channels between partitions | at most 12 um | 10.0 um | R14, 57cac0d |
-| Static IR drop, partition | 0.5% share | 0.43% VDD | R14, 57cac0d |
-| Static IR drop, top | 2.5% share | 1.49% VDD, 1.73% VSS | R14, 57cac0d |
-| Power, TT, workload | estimate | 43.5 mW partition, 366.6 mW top (the macros at their estimated power) | R14, 57cac0d |
-| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R14, 57cac0d |
-| Cells, top | about 14,000 (estimate) | 15,055 synthesized, 33,592 placed, 7,384 of them delay cells, 4,238 on the response inputs | R14, 57cac0d |
-| Cells, whole block | about 206,000 (estimate) | 163,928 placed, the estimate missed (see Open items) | R14, 57cac0d |
-| Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R14, 57cac0d |
-| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top); the two top survivors caught by `make check-mutants` | R14, 57cac0d |
-| Hand-off views read back | top timed from the delivered views within 10 ps | within 2.3 ps of sign-off, both modes at SS and FF, from plain SDC alone; every GDS and LEF loads | R14, 57cac0d |
+| Weight throughput, workload run with one pseudo-channel at 120 ns | at least 194.56 GB/s | 201.1 GB/s on the RTL and on both gate netlists | R18, d2a358f |
+| No row released before its eight partial sums | planted fault caught | the bench's landing check fails at 747.9 ns with a row released on its seventh sum | R18, d2a358f |
+| Landing to use in the dot product | 3 channel + 6 core cycles (9.75 ns) | 7.50 ns worst over every beat of the seven bench runs, the skewed-latency workload included | R18, d2a358f |
+| Setup, partition | no negative slack | +48.3 ps (func SS) | R18, d2a358f |
+| Hold, partition | no negative slack | +9.4 ps (FF) | R18, d2a358f |
+| Setup and hold, top with the partition's views | no negative slack | +23.9 ps setup (func SS, `act_data`), +6.1 ps hold (FF, a scan hop between top registers), 42 of 42 slack items | R18, d2a358f |
+| Channel budgets against both references | sign-off's port-budget check, nothing pending | 32 of 32 `sdc` items, the four channel items included | R17s, e5e4b90; R18, d2a358f |
+| Flat timing across both levels | no negative slack | setup +14.5 ps (func SS), hold +3.8 ps (func FF); `pcN_req_ready` +121.1 ps | R18, d2a358f |
+| core_clk insertion and skew across both levels | 600 ps, 100 ps | 418.6 to 457.8 ps, 39.2 ps (SS) | R18, d2a358f |
+| cfg_clk against core_clk | 100 ps | within core_clk's window, 39.2 ps (SS) | R18, d2a358f |
+| ch_clk insertion and skew per partition | 350 ps, 80 ps | 181.9 to 202.9 ps, 20.4 ps (SS) | R18, d2a358f |
+| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R18, d2a358f |
+| Scan shift through every chain | all 18 chains | 18 chains, 29,872 flops, on the final netlists | R18, d2a358f |
+| SLVT share of cells | at most 32% | 6.7% of the block (5.7% partition, 10.5% top) | R18, d2a358f |
+| Outline | frozen | partition 113.94 x 84.78 um (9,659.8 um2), die 992.088 x 258.12 um (256,078 um2) | R18, d2a358f |
+| Partition utilization | 54% | 54.5% routed | R18, d2a358f |
+| Plain channels between partitions | at most 12 um | 10.0 um | R18, d2a358f |
+| Static IR drop, partition | 0.5% share | 0.43% VDD | R18, d2a358f |
+| Static IR drop, top | 2.5% share | 1.49% VDD, 1.72% VSS | R18, d2a358f |
+| Power, TT, workload | estimate | 43.5 mW partition, 366.57 mW top (the macros at their estimated power) | R18, d2a358f |
+| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R18, d2a358f |
+| Cells, top | about 14,000 (estimate) | 15,055 synthesized, 34,112 placed, 7,917 of them delay cells, 4,326 on the response inputs | R18, d2a358f |
+| Cells, whole block | about 206,000 (estimate) | 164,448 placed, the estimate missed (see Open items) | R18, d2a358f |
+| Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R18, d2a358f |
+| Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top); the two top survivors caught by `make check-mutants` | R18, d2a358f |
+| Hand-off views read back | top timed from the delivered views within 10 ps | within 0.05 ps of sign-off, both modes at SS and FF, from plain SDC alone; every GDS and LEF loads | R18, views by 5176660 |
 
 Figures that involve the SRAM macros rest on their typical-only views and on
 the per-macro power estimates, so they are estimates. The partition's timing
@@ -125,50 +128,34 @@ from Debian.
 
 ## Open items
 
-- The response inputs still carry 2,126 hold cells from the repair (R14),
-  about one for each input. They are set by the `shift` mode at FF, where
-  the channel ports count from the partition pin at the end of some 400 ps
-  of scan clock path, whose early and late arrivals the 5% derates put some
-  50 ps apart, with no common-path credit between a reference pin and the
-  capturing clock (Timing plan, Channel reference). Counting that mode from
-  the top's own registers (R13b) saved 313 of them but failed flat timing.
-  Moving the channel pins' scan clock balance a little earlier would trade
-  part of the need against the 120 ps margin of the partition's shift
-  crossings; it has not been tried.
-- Sign-off's port-budget check cannot see the partition registers that the
-  top's channel ports talk to: in `func` mode it reads them against the
-  partition's clock pin, without the partition's own 86.5 ps (SS) past it,
-  and in `shift` mode against the mean over the top's own scan registers,
-  24 ps later at SS. It reports the 1.1 budgets, which count from the
-  partition's registers, that far off (R13c, and again in R14); its
-  functional input item also holds the eight channel-side scan inputs,
-  whose budget counts from the same registers. Its four items stand in
-  `signoff/pending` under two `tool:` rows, and `check-flat` stands in for
-  them: it times those ports flat from the registers themselves in both
-  modes, and fails when the top's functional reference lies over 10 ps from
-  their mean (+5.2 ps SS, +2.6 ps FF in R14). With these rows open, the
-  top's sign-off ends `SIGNOFF OPEN` rather than `SIGNOFF PASS`, `make
-  signoff` reports `FAILED: signoff wfe` for that reason alone, and the
-  top's release run (R14r) fails on the same items.
+- Each response input carries one delay cell behind its HB1 port buffer
+  (2,214 on 2,112 inputs, 1,487 of them HB4; R18), set by the `func` mode at
+  FF: its minimum counts from the partition pin, and it needs the
+  partition's own 53.3 ps past that pin before it meets hold, which the
+  kit's largest delay cell does not give alone (Timing plan, Channel
+  reference). Making the port buffer itself an HB4 (R16b, flow only) saved
+  301 of those cells and 8.2 um2, but raised the whole top's HB leakage;
+  it was not adopted. The `shift` mode, which set them in 1.1, now asks
+  less.
 - Two top mutants in sign-off's draw survive it, JOB_CYCLES saturation
   (2^32 cycles) and a reset synchronizer's first stage without reset.
   Sign-off's mutated netlist has no internal names, so only
   `make check-mutants`, with a preset counter and an internal probe, catches
-  them. It caught both in R14.
+  them. It caught both in R18.
 - Sign-off's RTL-to-netlist comparison of the partition proves all but 263
   of its 10,383 compare points, and checks those (dot-product products) over
   20,000 random cycles. The project's own equivalence proof compares the RTL
   with the placed partition netlist in CI, and with the routed one
-  (`make chan-equiv-final`, part of `make signoff`): in R14 it proved the
+  (`make chan-equiv-final`, part of `make signoff`): in R18 it proved the
   routed partition equal to its RTL, and failed on a copy with one gate
   altered.
   Sign-off's comparison of the top's netlist is a full proof.
 - The bench takes about 12 minutes to compile with optimization, most of it
-  in one C++ function made from the bench's main process; the CI command on
-  a clean clone of 68734db took 21 minutes.
+  in one C++ function made from the bench's main process; CI on a clean
+  checkout took about 23 minutes at the last landing (3373142).
 - The block misses the requirements' size estimate. It is 118,943
-  synthesized and 163,928 placed cells (R14; 166,316 in 1.0) against an
-  estimate of about 206,000 placed cells, 24,000 for each partition and
+  synthesized and 164,448 placed cells (R18; 163,928 in 1.1, 166,316 in
+  1.0) against an estimate of about 206,000 placed cells, 24,000 for each partition and
   14,000 for the top. The partition holds only what its function needs:
   at 32 lanes, the top of the accepted range and the only value that meets
   the throughput target, it places 16,292 cells, and the design is not
@@ -177,9 +164,5 @@ from Debian.
   of the requirements; both levels' synthesized counts lie below either
   plan, so nothing fails under that difference, and sign-off refuses a
   pending row with nothing failing under it, so it is listed here instead.
-- The hand-off's read-back of the top reads hold at shift SS 2.3 ps below
-  sign-off's (16.4 against 18.7 ps, `act_data[94]` in both; R14): within
-  its 10 ps bound, on the safe side, and not traced further. Every other
-  read-back figure lies within 0.3 ps.
 - Paths through the SRAM macros, the IR drop and the power rest on the
   macros' typical-only views and per-macro power estimates.
