@@ -79,6 +79,7 @@ SIGNOFF_CHECKS := \
 	"check-reset" \
 	"check-scan SCAN_CHAN_DB=$(PROJECT_ROOT)/build/wfe_chan/final.odb SCAN_TOP_DB=$(PROJECT_ROOT)/build/wfe/final.odb" \
 	"check-gray" \
+	"check-gray-case" \
 	"check-clocks" \
 	"check-vt" \
 	"check-flat" \

@@ -4,7 +4,7 @@ TIMING_OUT ?= $(PROJECT_ROOT)/build/checks-sta
 TIMING_THREADS ?= 4
 TIMING_ARGS ?=
 
-.PHONY: check-gray check-clocks check-vt check-flat check-flat-reference-case
+.PHONY: check-gray check-gray-case check-clocks check-vt check-flat check-flat-reference-case
 
 # Each check reads the newest layout of each level unless TIMING_ARGS names
 # another, and exits non-zero on a miss or on an input it cannot read.
@@ -34,3 +34,17 @@ check-flat-reference-case:
 	grep '^FAIL' $(TIMING_OUT)/flat-reference-case.txt; \
 	test $$status -eq 1 && test $$(grep -c '^FAIL: .* ps apart$$' $(TIMING_OUT)/flat-reference-case.txt) -eq 8 \
 	  && test $$(grep -c '^FAIL' $(TIMING_OUT)/flat-reference-case.txt) -eq 8
+
+# The skew of a Gray pointer is its latest late delay less its earliest early
+# one. With the limit set at 30 ps, above the spread of every pointer's late
+# delays at FF and below its skew, the partition alone at FF must fail on the
+# skew of all four pointers: a check of the late delays alone would pass it.
+check-gray-case:
+	mkdir -p $(TIMING_OUT)
+	cd $(PROJECT_ROOT) && { python3 -B $(TIMING_SCRIPTS)/check_gray.py --out $(TIMING_OUT)/gray-case \
+		--threads $(TIMING_THREADS) --partition-only --corners fast --max-skew 30 $(TIMING_ARGS) \
+		> $(TIMING_OUT)/gray-case.txt 2>&1; status=$$?; }; \
+	grep '^FAIL' $(TIMING_OUT)/gray-case.txt; \
+	test $$status -eq 1 && test $$(grep -c '^FAIL: FF wfe_chan [a-z_]*: skew [0-9.]* ps above 30$$' $(TIMING_OUT)/gray-case.txt) -eq 4 \
+	  && test $$(grep -c '^FAIL' $(TIMING_OUT)/gray-case.txt) -eq 4 \
+	  && test $$(awk '$$1 == "FF" && $$2 == "wfe_chan" && $$NF + 0 < 30 {n++} END {print n + 0}' $(TIMING_OUT)/gray-case.txt) -eq 4
