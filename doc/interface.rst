@@ -42,7 +42,7 @@ Port                       Dir    Clock     Function
 =========================  =====  ========  =================================================
 ``core_clk``               in               core clock, 1.0 GHz
 ``cfg_clk``                in               register clock, core_clk / 2, rising edges aligned
-``ch_clkN``                in               clock of pseudo-channel N, 800 MHz, asynchronous
+``ch_clkN``                in               clock of pseudo-channel N, asynchronous (see below)
 ``scan_clk``               in               scan shift clock, 100 MHz
 ``core_rst_n``             in     async     core reset, active low
 ``cfg_rst_n``              in     async     register file reset, active low
@@ -66,6 +66,11 @@ Port                       Dir    Clock     Function
 ``scan_in[17:0]``          in     scan_clk  chain inputs
 ``scan_out[17:0]``         out    scan_clk  chain outputs
 =========================  =====  ========  =================================================
+
+``ch_clkN`` is timed at a period of 1.25 ns (800 MHz), with 40 ps of setup
+uncertainty for its jitter, in any phase to ``core_clk`` and to the other
+channels. No shorter period is accepted. A longer one lowers only the
+channel's rate. The rates given here are at 1.25 ns.
 
 The AXI4-Lite port has ``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``,
 ``axil_wvalid``, ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``,
@@ -108,7 +113,9 @@ Registers
 ---------
 
 Byte addresses, 32-bit registers. Reads of unmapped addresses return zero,
-writes to them and to read-only fields are ignored. Every response is OKAY.
+writes to them and to read-only fields are ignored. Bits outside the listed
+fields of a mapped register read zero, and writes to them are ignored. Every
+response is OKAY.
 Byte lanes whose ``axil_wstrb`` bit is low keep their value.
 
 =======  ===========  ======  ===================================================================
@@ -121,7 +128,7 @@ Offset   Name         Access  Fields
 0x010    ROWS         RW      bits 15:0, rows of the job (1 to 65535), reset 0
 0x014    SLICE        RW      bits 6:0, beats per K-slice (1 to 64), reset 0
 0x018    WBASE        RW      bits 27:0, beat address of row 0, reset 0
-0x01C    JOB_CYCLES   RO      core cycles from START to the end of the last job, saturating
+0x01C    JOB_CYCLES   RO      core cycles while BUSY is high, from zero at an accepted START, saturating
 0x020    JOB_BEATS    RO      weight beats used by the current or last job
 =======  ===========  ======  ===================================================================
 
@@ -129,23 +136,29 @@ Offset   Name         Access  Fields
   channel is up. BUSY is high from an accepted START to the end of the job.
   FLUSH is high while an abort or reset is being flushed. CH_UP bit N is high
   while channel N is out of reset.
+- JOB_CYCLES reads the live count during a job and keeps its value after the
+  job ends by DONE or by an abort.
 - DONE is set when the last result beat of a job is taken. ABORTED is set when
   a running job ends by an abort. REJECTED is set by a START that is not
-  accepted. CH_RESET bit N is set when channel N enters reset.
+  accepted. CH_RESET bit N is set when channel N enters reset. A channel
+  reset that starts during a core reset sets no CH_RESET bit, whichever
+  reset ends first.
 - EVENTS is write-one-to-clear. Software clears with the value it read, so a
   bit set after the read stays set. A set in the same core cycle as its clear
   wins.
 - STATUS, EVENTS, JOB_CYCLES and JOB_BEATS are core-clock registers read over
   the synchronous cfg_clk path. They are cleared by the core reset only.
-- A write to CTRL or EVENTS that arrives while the core is in reset
-  (``core_rst_n`` low, or not yet released by the core's reset synchronizer)
-  is held. Its address and data are taken, but it has no effect and
-  ``axil_bvalid`` does not rise until the core is out of reset. It then acts
-  as a normal write in the first core cycle after the reset. A START that acts
-  then is rejected and sets REJECTED, because READY is low in the flush and
-  bank sweep that follow every core reset. A write that acts before the core
-  sees its reset, up to the first core edge after ``core_rst_n`` falls, is
-  answered and then lost with the rest of the core state.
+- A write to CTRL or EVENTS that arrives while the core is in reset, after
+  the first core edge after ``core_rst_n`` falls and until the core's reset
+  synchronizer releases it, is held. Its address and data are taken, but it
+  has no effect and ``axil_bvalid`` does not rise until the core is out of
+  reset. It then acts as a normal write in the first core cycle after the
+  reset. A START that acts then is rejected and sets REJECTED, because READY
+  is low in the flush and bank sweep that follow every core reset. A held
+  write is dropped with the rest of the register file if ``cfg_rst_n`` falls.
+  A write that acts before the core sees its reset, up to and including the
+  first core edge after ``core_rst_n`` falls, is answered and then lost with
+  the rest of the core state.
 - Writes to ROWS, SLICE, WBASE and unmapped addresses, and every read, are
   answered whatever the core's reset state. A write that arrives behind a
   held one waits for it.
@@ -172,32 +185,39 @@ Aborts and resets
 -----------------
 
 An abort flushes the whole job loop. It starts on CTRL.ABORT while BUSY is
-high, on a core reset, and on the reset of any channel. Requests stop, every
-queue and accumulator is cleared, each channel side drops landing beats until
-its outstanding requests are answered, and the merge writes zero to all 512
-entries of both banks (256 cycles). A request already shown on
-``pcN_req_valid`` stays until the controller takes it, and a partition
-reports its flush complete only when no request is shown and every accepted
-request has been answered. READY rises once every partition has reported its
-flush complete, the sweep is done, any offered result beat has been taken and
-every channel is up. CTRL.ABORT while BUSY is low is ignored. CTRL with START
+high, on a core reset, and on the reset of any channel. Requests stop. Those
+already in a partition's request FIFO (up to 8 behind the one shown) may still
+be sent until its channel side sees the flush, and for the whole of a core
+reset, and their beats are dropped. Every queue and accumulator is cleared,
+each channel side drops landing beats until its outstanding requests are
+answered, and the merge writes zero to all 512 entries of both banks (256
+cycles). A request already shown on ``pcN_req_valid`` stays until the
+controller takes it, and a partition reports its flush complete only when no
+request is shown and every accepted request has been answered. READY rises
+once every partition has reported its flush complete, the sweep is done, any
+offered result beat has been taken and every channel is up. With every
+channel up at 1.25 ns, that is at most 15 core cycles after the later of the
+sweep's end and the take of the offered beat, and at most 3 ``ch_clkN``
+cycles and 22 core cycles after the ``ch_clkN`` edge that takes the last
+outstanding beat. CTRL.ABORT while BUSY is low is ignored. CTRL with START
 and ABORT both set acts as ABORT alone.
 
 An abort discards the rows of the result stream that are held but not yet
 offered. A beat already offered on ``res_valid`` stays offered, with
 ``res_data`` unchanged, until ``res_ready`` takes it. It does not set DONE,
 and the flush does not end, so READY stays low, until it has been taken. A
-core reset drops ``res_valid`` at once. At a normal job end the last beat, if
-partial, is filled with zero lanes and sent before DONE is set.
+core reset drops ``res_valid`` on the first ``core_clk`` edge after
+``core_rst_n`` falls. At a normal job end the last beat, if partial, is
+filled with zero lanes and sent before DONE is set.
 
 ================  ================================================================================
 Reset alone       Outcome
 ================  ================================================================================
 ``core_rst_n``    Scheduler, merge, packer and every partition's core side reset. The running job
-                  is lost and STATUS and EVENTS read zero. ``act_ready`` and ``res_valid`` are low
-                  during the reset. The channel sides are not reset: they drop every beat still
-                  due to them, then report idle. READY rises after the flush and sweep. CTRL and
-                  EVENTS writes are held until the reset ends (see Registers).
+                  is lost. STATUS reads FLUSH alone (0x0000_0004) and EVENTS zero. ``act_ready``
+                  and ``res_valid`` are low during the reset. The channel sides are not reset: they
+                  drop every beat still due to them, then report idle. READY rises after the flush
+                  and sweep. CTRL and EVENTS writes are held until the reset ends (see Registers).
 ``cfg_rst_n``     The register file resets: ROWS, SLICE and WBASE read zero, and AXI4-Lite
                   ready and valid outputs are low during the reset. A running job continues
                   and completes normally.
@@ -208,10 +228,12 @@ Reset alone       Outcome
 
 - At power-up every reset, ``ch_rst_nN`` included, must be asserted together.
 - Every reset is asserted asynchronously and released synchronously inside the
-  level that uses it. Each must be held low for at least four cycles of its own
-  clock, except ``ch_rst_nN``: ``ch_clkN`` may stop at any time while
-  ``ch_rst_nN`` is low, and the channel side takes its reset on the
-  ``ch_clkN`` edges after the release.
+  level that uses it. Every output keeps its value until the first edge of its
+  own clock after the reset pin falls, and takes its reset value on that edge.
+  A transfer on that edge completes. Each reset must be held low for at least
+  four cycles of its own clock, except ``ch_rst_nN``: ``ch_clkN`` may stop
+  at any time while ``ch_rst_nN`` is low, and the channel side takes its
+  reset on the ``ch_clkN`` edges after the release.
 - A reset ends when the level's own synchronizer releases it, two edges of its
   clock after the pin rises. A channel reset ends 8 ``ch_clkN`` cycles later,
   on the tenth edge after the pin rises (see Partition ports). The first cycle
@@ -289,8 +311,8 @@ rises after ``cmd_flush`` rises and the partition is empty: the command queue,
 accumulator and partial-sum port are clear, no request is shown on the request
 port or outstanding on the channel, and both sides of the reorder memory and
 request FIFO are back at slot zero. It falls after ``cmd_flush`` falls and the
-channel side has left its flush. The command and partial-sum credits return to
-4 at the end of a flush.
+channel side has left its flush, or when ``stat_up`` falls. The command and
+partial-sum credits return to 4 at the end of a flush.
 
 Inside the partition the core side passes the flush to the channel side as a
 request level, and the channel side answers with a report level. The request
@@ -348,7 +370,7 @@ the channel ports 560 ps in and 550 ps out) are counted from the mean arrival
 of the port's clock at the block's port registers, not from the clock pin. The
 chip's clock tree must therefore deliver the partner's clock edge at that
 arrival. The block's insertion delay from each clock pin to its port registers
-is the sink latency to which the chip's tree balances. For ``core_clk`` it is
-399.2 to 411.5 ps at SS over the top's registers in run R10 (check-clocks).
-The constraints take each budget against that arrival, measured at each
-corner.
+is the sink latency to which the chip's tree balances. The integration notes
+give its mean value at each corner for the release's layout (section
+Clocks). The constraints take each budget against that arrival, measured at
+each corner.

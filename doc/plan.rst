@@ -351,7 +351,8 @@ from the activation memory, the row addressed by the beat's place in its row
 (0 to ``SLICE`` - 1). It multiplies ``LANES`` INT8 pairs, sums them in a
 registered adder tree and accumulates an INT32 row sum. Its stages are the
 products, two adder-tree stages and the accumulator. A row's partial sum
-leaves four core cycles after the operand register of its last beat. The row
+leaves four core cycles after the operand register of its last beat, and one
+cycle later at ``LANES`` = 16, where a beat takes two cycles. The row
 sum leaves on the partial-sum port one row at a time, in row order, against
 the merge credit (4 entries).
 
@@ -575,10 +576,20 @@ Scheduler and register file
   bits. A set in the same core cycle as its clear wins.
 - The scheduler copies ``ROWS``, ``SLICE`` and ``WBASE`` at START, so a cfg
   reset alone leaves a running job undisturbed.
-- The paths to partitions 4 to 7 carry one retiming stage. Their command and
-  partial-sum credit loops take about 6 core cycles, against 4 for the near
-  partitions. Four entries cover that for any K-slice of 2 beats or more. At a
-  K-slice of 1 the merge sets the rate anyway.
+- The paths to partitions 4 to 7 carry one retiming stage. Their command
+  credit loop takes about 6 core cycles, against 4 for the near partitions.
+  Four entries cover that for any K-slice of 2 beats or more. At a K-slice of
+  1 the merge sets the rate anyway.
+- The partial-sum credit loop is longer. The partition registers
+  ``psum_credit`` and counts it a cycle later, and the read that the credit
+  allows reaches ``psum_valid`` through the read decision, the macro read,
+  the operand register and the four dot-product stages: 8 core edges after
+  the credit is sampled at 32 lanes, 9 at 16. With the merge returning the
+  credit from its gather stage, the loop takes about 11 core cycles for
+  partitions 0 to 3 and 13 for partitions 4 to 7 at 32 lanes. Four entries
+  cover rows of 3 core cycles or more, 4 for the far partitions. Below 13
+  beats a row the merge sets the rate anyway, at eight operations a row, so
+  nothing is lost at the top.
 
 Latency
 -------
@@ -784,7 +795,8 @@ Order of events
 
 With every channel up, an abort lasts the longest of the 256-cycle sweep, the
 slowest outstanding response and the wait for ``res_ready`` to take an offered
-result beat, plus the handshakes' synchronizer cycles.
+result beat, plus the handshakes that follow it, whose bound in core cycles
+the interface specification gives (section Aborts and resets).
 
 Resets
 ~~~~~~
