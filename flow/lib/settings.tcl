@@ -14,7 +14,7 @@ set site_width 0.054
 set manufacturing_grid 0.001
 
 # CORNERS
-# Liberty names tag the corner by process: SS 0.63 V 100 C, FF 0.77 V 25 C, TT 0.70 V 0 C.
+# Liberty names tag the corner by process: SS 0.63 V 100 C, FF 0.77 V 0 C, TT 0.70 V 25 C.
 set corner_tags {slow SS fast FF typical TT}
 
 # A level whose constraints give a value for each corner times each mode at

@@ -35,7 +35,10 @@ detailed_route -output_drc $report_dir/drc.rpt -bottom_routing_layer $min_signal
 check_router_markers_off_notch $report_dir/drc.rpt
 
 # ROUTED REPAIR
-# Setup and hold are repaired again on extracted wires, in both modes.
+# On extracted wires, in both modes. The stage's layout hook, where there is
+# one, repairs setup, hold and the slew and load limits in rounds, each
+# routed and extracted again. Without it the commands below repair hold
+# only, in one round.
 if {![run_hook routed_repair]} {
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $build_dir/4_route.spef
