@@ -211,13 +211,16 @@ for its odd neighbour, so each parity now has a head and a Gray count of its
 own. Every data and valid port of the partition is registered inside it. The ready input
 ``req_ready`` is the only exception (see Timing budgets).
 
-On the routed hierarchy of the release run (R18, commit d2a358f),
-``check-gray`` times all 32 pointers from the source register to the first
-synchronizer stage. The worst delay is 434.6 ps at SS (an even head) and
-220.6 ps at FF (a read pointer), against 800 ps, and the worst bit-to-bit
-skew 30.1 ps at SS (a write pointer) and 14.0 ps at FF (an even head),
-against 100 ps. The eight copies read the same, since the partition is one
-hardened layout.
+On the routed hierarchy of the release layouts (R19, commit 56a28cc),
+``check-gray`` times each bit of all 32 pointers late and early, from the
+source clock pin to the first synchronizer stage. The worst late delay is
+434.6 ps at SS (an even head) and 220.6 ps at FF (a read pointer), against
+800 ps. A pointer's skew, its latest late delay less its earliest early one,
+is 118.6 to 136.8 ps at SS (worst an odd head), which misses the 100 ps
+limit, and 51.4 to 59.2 ps at FF. Each bit passes three to five hold
+buffers, which the ``shift`` mode's 120 ps minimum between the two clock
+halves needs at FF, and at SS their early and late delays lie far apart.
+The eight copies read the same, since the partition is one hardened layout.
 
 Besides the pointers, three single-bit levels cross inside a partition. The
 flush request goes from ``core_clk`` to ``ch_clk``, the channel's report comes

@@ -5,19 +5,22 @@ Release notes
 Release notes, 1.2
 ==================
 
-Release 1.2 brings the top back to ``SIGNOFF PASS`` with nothing pending,
-with the RTL, the outline, the partition's layout and the port names
-unchanged: the partition ``wfe_chan`` at 113.94 x 84.78 um placed eight
+Release 1.2 brings the top back to ``SIGNOFF PASS`` with no sign-off item
+pending, with the RTL, the outline, the partition's layout and the port
+names unchanged: the partition ``wfe_chan`` at 113.94 x 84.78 um placed eight
 times in the top ``wfe``, an L of 992.088 x 258.12 um with 42 SRAM macros,
 in ASAP7 at a 1.0 GHz core clock.
 
 Release 1.2 is commit d2a358f. Run R18 built it with one ``make signoff``
 from a clean checkout and an empty build folder: both levels from their
 sources to GDS, both whole sign-off runs and every own check.
-Both levels ended ``SIGNOFF PASS`` and every own check passed, and
-sign-off's release bars passed at both levels on the same layouts (R18r). ``signoff/pending`` is empty. The figures below are R18's,
-and every one of them was made from that commit, except where another run
-is named.
+Both levels ended ``SIGNOFF PASS``, and sign-off's release bars passed at
+both levels on the same layouts (R18r). Every own check passes but one: the
+Gray pointers' bit-to-bit skew, taken as the latest late delay less the
+earliest early one, misses its 100 ps limit at SS (R19, on the same
+layouts; see Open). ``signoff/pending`` lists that miss. The figures below
+are R18's, and every one of them was made from that commit, except where
+another run is named.
 
 What changed
 ------------
@@ -71,13 +74,15 @@ Signed off
   (func SS), hold +6.1 ps (FF), IR drop 1.49% VDD and 1.72% VSS,
   366.57 mW at TT on the workload (an estimate: the SRAM macros' power
   is estimated), 34,112 placed cells.
-- Own checks on the R18 layouts, all passing: flat timing of both netlists
+- Own checks on the R18 layouts, all passing but the Gray pointers' skew at
+  SS: flat timing of both netlists
   (setup +14.5 ps, hold +3.8 ps; ``pcN_req_ready`` +121.1 ps; the top's
   estimate of each partition's channel registers within 5.2 ps of their
   flat mean at SS and 2.7 ps at FF, in both modes), clock insertion and
   skew (core_clk 418.6 to 457.8 ps, skew 39.2 ps at SS; ch_clkN 181.9 to
   202.9 ps, skew 20.4 ps), the 32 Gray pointers on the routed hierarchy
-  (434.6 ps, skew 30.1 ps at SS; 220.6 ps, skew 14.0 ps at FF), scan shift
+  (434.6 ps at SS and 220.6 ps at FF against 800 ps; skew 136.8 ps at SS,
+  over the 100 ps limit, and 59.2 ps at FF, R19), scan shift
   through all 18 chains (29,872 flops), the SLVT share (6.7%), the
   four-state reset check, the floorplan rules and the equivalence proof of
   the routed partition netlist. Each bad case failed as it must.
@@ -115,6 +120,12 @@ Each with its cause; the R18 record gives the paths.
 Open
 ----
 
+- Missed: the Gray pointers' bit-to-bit skew, the latest late delay less the
+  earliest early one, is 118.6 to 136.8 ps at SS against 100 ps in every
+  partition copy, and 51.4 to 59.2 ps at FF (R19). Each bit passes three to
+  five hold buffers, which the ``shift`` mode's 120 ps minimum between the
+  two clock halves needs at FF; at SS their early and late delays lie far
+  apart.
 - Each response input carries one delay cell behind its port buffer (2,214
   on 2,112 inputs), set by ``func`` mode at FF, where it needs the
   partition's own 53.3 ps past its pin; the kit's largest delay cell does
@@ -145,7 +156,8 @@ top ``wfe``, an L of 992.088 x 258.12 um with 42 SRAM macros, in ASAP7 at a
 Release 1.1 is commit 57cac0d. Run R14 built it with one ``make signoff``
 from a clean checkout and an empty build folder: both levels from their
 sources to GDS, both whole sign-off runs and every own check. The partition
-passed sign-off and every own check passed. The top passed every sign-off
+passed sign-off and every own check passed but the Gray pointers' skew at SS
+(see below). The top passed every sign-off
 check but one: sign-off's port-budget check (``sdc``) cannot see the
 partition registers that the channel ports now count from, and its four
 channel items stand open under two ``tool:`` rows in ``signoff/pending``,
@@ -222,13 +234,15 @@ Signed off
   nothing open, so the four ``sdc`` items fail there, and its record check,
   which read 1.0's figures before R14 had recorded its own, failed on the
   top's cell area, 5.6% below 1.0's with the hold cells gone.
-- Own checks on the R14 layouts, all passing: flat timing of both netlists
+- Own checks on the R14 layouts, all passing but the Gray pointers' skew at
+  SS: flat timing of both netlists
   (setup +8.5 ps, hold +10.1 ps; ``pcN_req_ready`` +132.2 ps; the top's
   channel reference within +5.2 ps of the flat mean at SS and +2.6 ps at
   FF), clock insertion and skew (core_clk 417.8 to 455.7 ps, skew 37.9 ps at
   SS; ch_clkN 181.8 to 202.8 ps, skew 20.4 ps), the 32 Gray pointers on the
-  routed hierarchy (434.6 ps, skew 30.1 ps at SS; 220.6 ps, skew 14.0 ps at
-  FF), scan shift through all 18 chains (29,872 flops), the SLVT share
+  routed hierarchy (434.6 ps at SS and 220.6 ps at FF against 800 ps; skew
+  136.8 ps at SS, over the 100 ps limit, and 59.2 ps at FF, measured in R19
+  on the same partition layout), scan shift through all 18 chains (29,872 flops), the SLVT share
   (7.3%), the four-state reset check, the floorplan rules and the
   equivalence proof of the routed partition netlist. Each bad case failed
   as it must.
@@ -327,10 +341,13 @@ Signed off
   placed cells.
 - Release bars: ``signoff run --release`` passed at both levels on the R12
   layouts rebuilt from ae459d4 (R12r), with every figure equal to R12's.
-- Own checks on the R12 layouts, all passing: flat timing of both netlists
+- Own checks on the R12 layouts, all passing but the Gray pointers' skew at
+  SS: flat timing of both netlists
   (setup +2.3 ps, hold +9.3 ps), clock insertion and skew (core_clk 418.1 to
   454.7 ps, skew 36.6 ps at SS), the 32 Gray pointers on the routed
-  hierarchy (434.6 ps, skew 30.1 ps at SS; 220.6 ps, skew 14.0 ps at FF),
+  hierarchy (434.6 ps at SS and 220.6 ps at FF against 800 ps; skew
+  136.8 ps at SS, over the 100 ps limit, and 59.2 ps at FF, measured in R19
+  on the same partition layout),
   scan shift through all 18 chains, the SLVT share (7.5%), the four-state
   reset check and the floorplan rules.
 - Function, in R12: bench, coverage, mutants, gate simulation and the

@@ -381,3 +381,13 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.5%
      - second checkout of d2a358f on R18's build; wfe_chan 29 passed, wfe 31 passed, record read against 1.1's figures and within bounds (d2a358f)
+   * - R19
+     - both
+     - make signoff on R18's layouts rebuilt: wfe_chan PASS, wfe PASS; check-gray FAIL
+     - func SS +23.9 (top), +48.3 (partition)
+     - 0
+     - +6.1 (FF), +9.4 (partition FF)
+     - 0
+     - 0
+     - 54.5%
+     - planned cells 24,000 / 14,000: size passes (12,986 of 36,000, 15,055 of 21,000); Gray skew with early arrivals 136.8 ps at SS (missed, limit 100), 59.2 ps at FF; every other own check as R18 (56a28cc)

@@ -21,12 +21,21 @@ partition, `runs/r13_wfe_layout.png` the top of release 1.1 and
 clean checkout of that commit with an empty build folder: both levels from
 their sources to GDS, the top's ECO stage included, both whole sign-off runs
 in the `func` and `shift` modes at SS, TT and FF, and every own check. It
-ends with `SIGNOFF PASS wfe_chan`, `SIGNOFF PASS wfe` and every own check
-passing, and sign-off's release bars (`signoff run --release`) passed at
-both levels on the same layouts (run R18r). `signoff/pending` is empty. The
-run record is `runs/r18_release_signoff.rst`, and
-`runs/r17_both_references.rst` records the runs that led to it. The RTL, the
-outline and the partition's layout are frozen.
+ends with `SIGNOFF PASS wfe_chan` and `SIGNOFF PASS wfe`, and sign-off's
+release bars (`signoff run --release`) passed at both levels on the same
+layouts (run R18r). The run record is
+`runs/r18_release_signoff.rst`, and `runs/r17_both_references.rst` records
+the runs that led to it. The RTL, the outline and the partition's layout are
+frozen.
+
+Run R19 is `make signoff` again on the same layouts, at commit 56a28cc, with
+the locked limits' planned cells of 24,000 for the partition and 14,000 for
+the top, and with `check-gray` timing each Gray pointer bit early as well as
+late. Both levels end `SIGNOFF PASS`, and the size check passes at both. Every
+own check passes but `check-gray`: the pointers' bit-to-bit skew, the latest
+late delay less the earliest early one, is 136.8 ps at SS against 100 ps.
+`signoff/pending` lists that miss (see Open items). The run record is
+`runs/r19_gray_skew_and_cells.rst`.
 
 Release 1.2 makes every channel budget of the top (`pcN_rsp_*`,
 `pcN_req_ready`, `pcN_req_*` and the channel-side scan ports) hold against
@@ -43,7 +52,7 @@ or at the partition's registers. What changed between them:
 
 | Figure | 1.0 (R12, ae459d4) | 1.1 (R14, 57cac0d) | 1.2 (R18, d2a358f) |
 |---|---|---|---|
-| Top's sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (four `sdc` items under `tool:` rows) | `SIGNOFF PASS`, nothing pending |
+| Top's sign-off verdict | `SIGNOFF PASS` | `SIGNOFF OPEN` (four `sdc` items under `tool:` rows) | `SIGNOFF PASS` |
 | Channel budgets count from | the partition's clock pin | the partition's registers | the stricter of the two for each check (in `shift` mode: the top's own `scan_clk` registers and the partition's) |
 | HB cells on the response inputs, TT | 6,622, 558.0 um2, 2.742 uW | 4,238, 306.4 um2, 1.859 uW | 4,326, 335.3 um2, 1.884 uW |
 | HB cells in the whole top | 9,843, 755.7 um2, 7.031 uW | 7,384, 498.5 um2, 5.973 uW | 7,917, 554.6 um2, 5.560 uW |
@@ -58,6 +67,8 @@ or at the partition's registers. What changed between them:
 Each figure names its run and the commit that the run was made from. R18 is
 the clean `make signoff` of release 1.2 at d2a358f; the project's own mutant
 and probe benches ran on the same commit beside it, in a checkout of their own.
+R19 is `make signoff` at 56a28cc on the same layouts, with the locked limits'
+planned cells and the Gray check that times early arrivals too.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -72,7 +83,7 @@ and probe benches ran on the same commit beside it, in a checkout of their own.
 | core_clk insertion and skew across both levels | 600 ps, 100 ps | 418.6 to 457.8 ps, 39.2 ps (SS) | R18, d2a358f |
 | cfg_clk against core_clk | 100 ps | within core_clk's window, 39.2 ps (SS) | R18, d2a358f |
 | ch_clk insertion and skew per partition | 350 ps, 80 ps | 181.9 to 202.9 ps, 20.4 ps (SS) | R18, d2a358f |
-| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps | 434.6 ps, 30.1 ps (SS); 220.6 ps, 14.0 ps (FF) | R18, d2a358f |
+| Gray pointers, source to first stage, all 32 | 800 ps, skew 100 ps (latest late less earliest early delay) | 434.6 ps, skew 136.8 ps (SS, **missed**); 220.6 ps, skew 59.2 ps (FF) | R19, 56a28cc |
 | Scan shift through every chain | all 18 chains | 18 chains, 29,872 flops, on the final netlists | R18, d2a358f |
 | SLVT share of cells | at most 32% | 6.7% of the block (5.7% partition, 10.5% top) | R18, d2a358f |
 | Outline | frozen | partition 113.94 x 84.78 um (9,659.8 um2), die 992.088 x 258.12 um (256,078 um2) | R18, d2a358f |
@@ -81,8 +92,8 @@ and probe benches ran on the same commit beside it, in a checkout of their own.
 | Static IR drop, partition | 0.5% share | 0.43% VDD | R18, d2a358f |
 | Static IR drop, top | 2.5% share | 1.49% VDD, 1.72% VSS | R18, d2a358f |
 | Power, TT, workload | estimate | 43.5 mW partition, 366.57 mW top (the macros at their estimated power) | R18, d2a358f |
-| Cells, partition | about 24,000 (estimate) | 12,986 synthesized, 16,292 placed | R18, d2a358f |
-| Cells, top | about 14,000 (estimate) | 15,055 synthesized, 34,112 placed, 7,917 of them delay cells, 4,326 on the response inputs | R18, d2a358f |
+| Cells, partition | about 24,000 (estimate); sign-off's size check allows 36,000 synthesized | 12,986 synthesized, size check passed; 16,292 placed | R19, 56a28cc |
+| Cells, top | about 14,000 (estimate); sign-off's size check allows 21,000 synthesized | 15,055 synthesized, size check passed; 34,112 placed, 7,917 of them delay cells, 4,326 on the response inputs | R19, 56a28cc |
 | Cells, whole block | about 206,000 (estimate) | 164,448 placed, the estimate missed (see Open items) | R18, d2a358f |
 | Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R18, d2a358f |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top); the two top survivors caught by `make check-mutants` | R18, d2a358f |
@@ -110,7 +121,7 @@ from Debian.
 | `make bench` | every testbench run in the simulator |
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
-| `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure; `check-flat` also compares the top's channel reference with the flat mean arrival, and `check-flat-reference-case` is its bad case |
+| `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure; `check-flat` also compares the top's channel reference with the flat mean arrival, and `check-flat-reference-case` is its bad case; `check-gray-case` is the Gray check's |
 | `make chan-equiv-final` | the equivalence proof of the routed partition netlist against its RTL, and its bad case |
 | `make check-mutants`, `make bench-probes` | the own tests of the mutants that the ports cannot show, and the landing-to-use timing of every beat |
 | `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, plain SDC for each mode and corner, a manifest, and their read-back with its bad case |
@@ -128,6 +139,17 @@ from Debian.
 
 ## Open items
 
+- **Missed: Gray pointer skew at SS.** The bit-to-bit skew of every Gray
+  pointer, the latest late delay less the earliest early delay from the
+  source clock pin (OCV: late derate 1.05, early 0.95), is 118.6 to
+  136.8 ps at SS against 100 ps, in all eight partition copies (worst the
+  odd head: 426.3 ps late less 289.5 ps early); at FF it is 51.4 to
+  59.2 ps (R19). The 800 ps delay bound holds (434.6 ps). Each bit passes
+  three to five hold buffers, which the `shift` mode's 120 ps minimum
+  between the two clock halves needs at FF (10.8 ps of slack on the odd
+  head's bit 4), and at SS their early and late delays lie far apart. The
+  layout is frozen, so the miss stands; it is the row `check-gray:skew` in
+  `signoff/pending`.
 - Each response input carries one delay cell behind its HB1 port buffer
   (2,214 on 2,112 inputs, 1,487 of them HB4; R18), set by the `func` mode at
   FF: its minimum counts from the partition pin, and it needs the
@@ -159,10 +181,6 @@ from Debian.
   14,000 for the top. The partition holds only what its function needs:
   at 32 lanes, the top of the accepted range and the only value that meets
   the throughput target, it places 16,292 cells, and the design is not
-  padded to reach the estimate. The locked sign-off settings plan 48,000
-  cells for the partition and 28,000 for the top, twice the 24,000 and 14,000
-  of the requirements; both levels' synthesized counts lie below either
-  plan, so nothing fails under that difference, and sign-off refuses a
-  pending row with nothing failing under it, so it is listed here instead.
+  padded to reach the estimate.
 - Paths through the SRAM macros, the IR drop and the power rest on the
   macros' typical-only views and per-macro power estimates.
