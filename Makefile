@@ -43,7 +43,9 @@ test: ci
 ci: ci-function ci-reset ci-flow ci-equiv ci-early ci-floorplan
 
 # FUNCTION
-ci-function:
+# The bench at 16 lanes, the bench of rows one partial sum short and the own
+# mutants that the ports show come first.
+ci-function: bench-lanes16 bench-row-short check-mutants-ports
 	$(SIGNOFF) run signoff/wfe_chan.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe_chan-function
 	$(SIGNOFF) run signoff/wfe.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/wfe-function
 

@@ -11,6 +11,15 @@ synth = "build/wfe/synth.v"
 def = "build/wfe/final.def"
 gds = "build/wfe/final.gds"
 
+# Rows one partial sum short at an abort and at a core reset, at the top's
+# ports; the main bench's runs stop jobs only after their first rows are
+# complete.
+[[extra_bench]]
+top = "wfe_row_short_tb"
+files = ["tb/wfe_tb_channel.sv", "tests/row_short/wfe_row_short_tb.sv"]
+plusargs = ["+stop=both"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/wfe/func.sdc"]

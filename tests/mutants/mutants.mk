@@ -90,15 +90,66 @@ $(MUTANTS_BUILD)/reset_probe/rtl: $(TB_PROBE_BINARY)
 	mkdir -p $(dir $@)
 	ln -sf $(abspath $(TB_PROBE_BINARY)) $@
 
+# DOT PRODUCT OPERAND STAGE
+# The condition that picks the multi-cycle operand stage is inverted. At 32
+# lanes the two stages give the same outputs; at 16 lanes the single-cycle
+# one never marks a row's last beat, so no partial sum leaves. It is judged
+# against the bench with the partitions at 16 lanes.
+MUTANT_DOT_PRODUCT := rtl/chan/wfe_chan_dot_product.sv
+
+$(MUTANTS_BUILD)/beat_cycles/rtl: $(TB_LANES_BINARY)
+	mkdir -p $(dir $@)
+	ln -sf $(abspath $(TB_LANES_BINARY)) $@
+
+$(MUTANTS_BUILD)/beat_cycles/mutant: $(TB_RTL) $(TB_FILES) $(TB_LANES_COPY) $(MUTANTS_DIR)/beat_cycles/wfe_chan_dot_product.sed
+	$(call mutant_copy,$(MUTANT_DOT_PRODUCT),$(MUTANTS_DIR)/beat_cycles/wfe_chan_dot_product.sed,$(MUTANTS_BUILD)/beat_cycles/wfe_chan_dot_product.sv,1)
+	$(MUTANTS_VERILATE) --top-module wfe_tb -Mdir $@.obj -o ../mutant \
+	  $(filter-out rtl/chan/wfe_chan.sv $(MUTANT_DOT_PRODUCT),$(TB_RTL)) $(TB_LANES_COPY) \
+	  $(MUTANTS_BUILD)/beat_cycles/wfe_chan_dot_product.sv $(TB_FILES) > $@.build.log 2>&1 \
+	  || { tail -n 30 $@.build.log; exit 1; }
+
+# MERGE GATHER STAGE
+# A core reset or a flush sets the gather stage's valid instead of clearing
+# it, so the sweep's first cycles carry an operation with no partial sum on
+# bank 0's first entry. It releases a row when that entry holds seven of its
+# eight partial sums, and the packer then holds that row in front of the
+# next job's first. It is judged against the bench of rows one partial sum
+# short.
+MUTANT_MERGE := rtl/top/wfe_merge.sv
+
+$(MUTANTS_BUILD)/gather_valid/rtl: $(TB_SHORT_BINARY)
+	mkdir -p $(dir $@)
+	ln -sf $(abspath $(TB_SHORT_BINARY)) $@
+
+$(MUTANTS_BUILD)/gather_valid/mutant: $(TB_RTL) $(TB_SHORT_FILES) $(MUTANTS_DIR)/gather_valid/wfe_merge.sed
+	$(call mutant_copy,$(MUTANT_MERGE),$(MUTANTS_DIR)/gather_valid/wfe_merge.sed,$(MUTANTS_BUILD)/gather_valid/wfe_merge.sv,1)
+	$(MUTANTS_VERILATE) --top-module wfe_row_short_tb -Mdir $@.obj -o ../mutant \
+	  $(filter-out $(MUTANT_MERGE),$(TB_RTL)) $(MUTANTS_BUILD)/gather_valid/wfe_merge.sv $(TB_SHORT_FILES) > $@.build.log 2>&1 \
+	  || { tail -n 30 $@.build.log; exit 1; }
+
 # VERDICTS
 # Every mutant is judged even after another has survived, and the target
-# fails if any survived or could not be built or run.
-MUTANT_NAMES := job_cycles slot_clear reset_first reset_probe
+# fails if any survived or could not be built or run. check-mutants-ports
+# judges the two that the ports show, and runs in CI.
+MUTANT_NAMES := job_cycles slot_clear reset_first reset_probe beat_cycles gather_valid
+MUTANT_PORT_NAMES := beat_cycles gather_valid
 MUTANT_ARGS_slot_clear := +test=handshake +period_ns=1
 MUTANT_ARGS_reset_probe := +test=reset_core +period_ns=1
+MUTANT_ARGS_beat_cycles := +test=slices +period_ns=1
+MUTANT_ARGS_gather_valid := +stop=both +period_ns=1
+
+.PHONY: check-mutants-ports
+
+# $(call judge_mutants,NAMES)
+define judge_mutants
+@failed=0; \
+$(foreach name,$(1),$(MUTANTS_DIR)/judge.sh $(name) $(MUTANTS_BUILD)/$(name)/rtl \
+  $(MUTANTS_BUILD)/$(name)/mutant $(MUTANTS_BUILD)/$(name)/logs $(MUTANT_ARGS_$(name)) || failed=1;) \
+exit $$failed
+endef
 
 check-mutants: cases-check $(foreach name,$(MUTANT_NAMES),$(MUTANTS_BUILD)/$(name)/rtl $(MUTANTS_BUILD)/$(name)/mutant)
-	@failed=0; \
-	$(foreach name,$(MUTANT_NAMES),$(MUTANTS_DIR)/judge.sh $(name) $(MUTANTS_BUILD)/$(name)/rtl \
-	  $(MUTANTS_BUILD)/$(name)/mutant $(MUTANTS_BUILD)/$(name)/logs $(MUTANT_ARGS_$(name)) || failed=1;) \
-	exit $$failed
+	$(call judge_mutants,$(MUTANT_NAMES))
+
+check-mutants-ports: cases-check $(foreach name,$(MUTANT_PORT_NAMES),$(MUTANTS_BUILD)/$(name)/rtl $(MUTANTS_BUILD)/$(name)/mutant)
+	$(call judge_mutants,$(MUTANT_PORT_NAMES))
