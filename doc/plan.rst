@@ -1410,6 +1410,20 @@ testbench from the specification.
      - ID, reads and writes, byte strobes, unmapped addresses, REJECTED on a
        bad START and on a START during the bank sweep
 
+Two more sets of runs go with it, in CI:
+
+- ``wfe_row_short_tb`` (``make bench-row-short``, and an extra bench of the
+  top's sign-off) stops a job by an abort and then by a core reset while one
+  channel holds every beat back, so that the first rows each wait for their
+  eighth partial sum. The next job's first result beat must hold its own
+  rows alone. The main bench's runs stop jobs only after their first rows
+  are complete.
+- ``make bench-lanes16`` runs the main bench with the partitions at
+  LANES = 16, the bottom of the accepted range, where the dot product takes
+  each beat in two core cycles. It runs every run but the workload, whose
+  target of 194.56 GB/s is that of 32 lanes, above the 128 GB/s that 16
+  lanes can take.
+
 .. list-table::
    :header-rows: 1
    :widths: 36 30 34

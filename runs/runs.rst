@@ -391,3 +391,13 @@ estimates. A record follows for each run that decided something.
      - 0
      - 54.5%
      - planned cells 24,000 / 14,000: size passes (12,986 of 36,000, 15,055 of 21,000); Gray skew with early arrivals 136.8 ps at SS (missed, limit 100), 59.2 ps at FF; every other own check as R18 (56a28cc)
+   * - R20
+     - both
+     - CI on a clean checkout, and the own mutant checks: PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - new bench of rows one partial sum short (abort and core reset) and the main bench at 16 lanes, 10 of 10 runs; check-mutants 6 of 6 caught, the two new faults also in CI; top mutants 29 of 30 and 19 of 20 as R18; CI 28 min 43 s (b75f2ac)

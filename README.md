@@ -68,11 +68,17 @@ Each figure names its run and the commit that the run was made from. R18 is
 the clean `make signoff` of release 1.2 at d2a358f; the project's own mutant
 and probe benches ran on the same commit beside it, in a checkout of their own.
 R19 is `make signoff` at 56a28cc on the same layouts, with the locked limits'
-planned cells and the Gray check that times early arrivals too.
+planned cells and the Gray check that times early arrivals too. R20 is
+CI on a clean checkout of b75f2ac and the own mutant checks there; b75f2ac
+adds a bench of rows one partial sum short and runs the main bench at 16
+lanes, for two one-line faults that passed CI before (record
+`runs/r20_row_short_and_lanes16.rst`).
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Weight throughput, workload run with one pseudo-channel at 120 ns | at least 194.56 GB/s | 201.1 GB/s on the RTL and on both gate netlists | R18, d2a358f |
+| Main bench with the partitions at 16 lanes | every run but the workload passes (its target is that of 32 lanes) | 10 of 10 pass | R20, b75f2ac |
+| Rows one partial sum short at an abort and at a core reset | the next job's first beat holds its own rows | passes | R20, b75f2ac |
 | No row released before its eight partial sums | planted fault caught | the bench's landing check fails at 747.9 ns with a row released on its seventh sum | R18, d2a358f |
 | Landing to use in the dot product | 3 channel + 6 core cycles (9.75 ns) | 7.50 ns worst over every beat of the seven bench runs, the skewed-latency workload included | R18, d2a358f |
 | Setup, partition | no negative slack | +48.3 ps (func SS) | R18, d2a358f |
@@ -97,6 +103,7 @@ planned cells and the Gray check that times early arrivals too.
 | Cells, whole block | about 206,000 (estimate) | 164,448 placed, the estimate missed (see Open items) | R18, d2a358f |
 | Coverage, lines and branches | 90% | 100%, 100% (partition); 99.5%, 99.4% (top) | R18, d2a358f |
 | Mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 (partition); 29 of 30, 19 of 20 (top); the two top survivors caught by `make check-mutants` | R18, d2a358f |
+| Own mutant checks | every fault caught | 6 of 6 caught by `make check-mutants`, the two that the ports show also by `check-mutants-ports` in CI | R20, b75f2ac |
 | Hand-off views read back | top timed from the delivered views within 10 ps | within 0.05 ps of sign-off, both modes at SS and FF, from plain SDC alone; every GDS and LEF loads | R18, views by 5176660 |
 
 Figures that involve the SRAM macros rest on their typical-only views and on
@@ -116,14 +123,14 @@ from Debian.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: sign-off lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition through placement, the equivalence proof, the early sign-off of both levels and the floorplan rules |
+| `make test` | the CI checks: the main bench at 16 lanes, the bench of rows one partial sum short, the own mutants that the ports show, sign-off lock, design, bench, coverage and mutants at both levels, the four-state reset check, the partition through placement, the equivalence proof, the early sign-off of both levels and the floorplan rules |
 | `make signoff` | every level from its sources to GDS, both whole sign-off runs and the own checks (outside CI, about 2 to 4 hours with 8 workers) |
-| `make bench` | every testbench run in the simulator |
+| `make bench`, `make bench-lanes16`, `make bench-row-short` | every run of the main bench in the simulator; its runs with the partitions at 16 lanes, the workload aside; the bench of rows one partial sum short at an abort and a core reset |
 | `make cases` | regenerates the expected data in `tests/cases` from `model/reference.py` |
 | `make model` | the Murphi models of the reorder protocol and the merge |
 | `make check-gray`, `check-clocks`, `check-vt`, `check-flat`, `check-scan` | the own checks of targets that the sign-off does not measure; `check-flat` also compares the top's channel reference with the flat mean arrival, and `check-flat-reference-case` is its bad case; `check-gray-case` is the Gray check's |
 | `make chan-equiv-final` | the equivalence proof of the routed partition netlist against its RTL, and its bad case |
-| `make check-mutants`, `make bench-probes` | the own tests of the mutants that the ports cannot show, and the landing-to-use timing of every beat |
+| `make check-mutants`, `make bench-probes` | the own mutant checks, each a one-line fault in a copy of the RTL that a named run must fail on while the RTL passes (`check-mutants-ports` runs the two that the ports show, in CI), and the landing-to-use timing of every beat |
 | `make handoff HANDOFF_RUN=Rnn` | the hand-off views of both levels from the final databases, plain SDC for each mode and corner, a manifest, and their read-back with its bad case |
 
 ## Layout of the repository
@@ -174,7 +181,15 @@ from Debian.
   Sign-off's comparison of the top's netlist is a full proof.
 - The bench takes about 12 minutes to compile with optimization, most of it
   in one C++ function made from the bench's main process; CI on a clean
-  checkout took about 23 minutes at the last landing (3373142).
+  checkout took 28 minutes 43 seconds at b75f2ac (R20), about 6 of them
+  for the benches at 16 lanes and of rows one partial sum short and their
+  two fault copies, compiled without C++ optimization.
+- The workload is not run at 16 lanes: its target, 194.56 GB/s, is that of
+  32 lanes, and at 16 lanes it measures 130.3 GB/s (R20, by hand). The main
+  bench is locked with the specification, so the case of rows one partial
+  sum short is a bench of its own; sign-off counts it in coverage and
+  mutants, but its bench check and the release bars read the main bench
+  alone.
 - The block misses the requirements' size estimate. It is 118,943
   synthesized and 164,448 placed cells (R18; 163,928 in 1.1, 166,316 in
   1.0) against an estimate of about 206,000 placed cells, 24,000 for each partition and
